@@ -13,6 +13,7 @@ all: synth
 
 include flow/synth.mk
 include flow/physical.mk
+include flow/backend.mk
 include model/murphi/model.mk
 
 # Run the CI checks
@@ -20,9 +21,9 @@ include model/murphi/model.mk
 test:
 	$(MAKE) --keep-going test-bench test-early-a test-early-b test-floorplan-a test-floorplan-b
 
-# Check the lock, the design description, the testbench and its mutants
+# Check the lock, the design description, the testbench, its coverage and its mutants
 test-bench:
-	signoff run signoff/penticton_ecc.toml --only lock,design,bench,mutants $(SIGNOFF_ARGS) --out build/signoff/test_bench
+	signoff run signoff/penticton_ecc.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_ARGS) --out build/signoff/test_bench
 
 # Place both revisions side by side, four threads each
 test-place: synth
@@ -44,18 +45,26 @@ test-floorplan-a: test-place
 test-floorplan-b: test-place
 	REVISION=b $(OPENROAD_RUN) tests/floorplan_check.tcl
 
-# Run the project's own checks on the placed revisions
+# Run the project's own checks
+# On the final databases where they exist, else on the placed ones; the tree check needs the final ones.
+STAGE_DB = $(if $(wildcard build/$(1)/6_final.odb),build/$(1)/6_final.odb,build/$(1)/3_place.odb)
 checks:
 	status=0; \
 	bash tests/reset_xcheck.sh || status=1; \
-	$(OPENROAD_RUN) tests/pin_compare.tcl || status=1; \
-	THREADS=$(NUM_CORES) bash tests/scan_shift.sh || status=1; \
+	DATABASE_A=$(call STAGE_DB,penticton_ecc) DATABASE_B=$(call STAGE_DB,penticton_ecc_revb) \
+	  $(OPENROAD_RUN) tests/pin_compare.tcl || status=1; \
+	DATABASE=$(call STAGE_DB,penticton_ecc) THREADS=$(NUM_CORES) bash tests/scan_shift.sh || status=1; \
+	for revision in a b; do \
+	  REVISION=$$revision $(OPENROAD_RUN) tests/floorplan_check.tcl || status=1; \
+	  REVISION=$$revision $(OPENROAD_RUN) tests/tree_check.tcl || status=1; \
+	done; \
 	exit $$status
 
-# Rebuild every level and sign it off
-# The physical stages reach placement so far, so both runs fail at the routed checks until the later stages exist.
+# Rebuild every level from the netlist to GDS and the hand-off views, and sign it off
+# Both revisions are built side by side at seven threads each. Each level's run goes to its own folder.
 signoff: synth
-	$(MAKE) -j 2 place-a place-b NUM_CORES=4
+	$(MAKE) -j 2 final-a final-b NUM_CORES=7
+	$(MAKE) -j 2 views-a views-b NUM_CORES=7
 	status=0; \
 	for level in penticton_ecc penticton_ecc_revb; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out build/signoff/$$level || status=1; \

@@ -18,10 +18,10 @@ place: place-$(REVISION)
 # The record changes only with the content, so a stage reruns only when an input's content changed.
 checksums = $(addprefix $(BUILD_DIR)/checksums/,$(addsuffix .md5,$(1)))
 
+# Each make writes its own temporary record, so that two makes of different revisions can run side by side.
 $(BUILD_DIR)/checksums/%.md5: % FORCE
 	@mkdir -p $(@D)
-	@md5sum $< > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@md5sum $< > $@.$$$$.new; cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@
 
 .PRECIOUS: $(BUILD_DIR)/checksums/%.md5
 

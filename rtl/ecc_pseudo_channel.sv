@@ -483,7 +483,9 @@ module ecc_pseudo_channel #(
   end
 
   // Write data input register
-  always_ff @(posedge clk) begin
+  // The keep holds one ready register in each pseudo-channel, next to its own pin, since synthesis would
+  // otherwise merge the two equal registers into one that drives both pins.
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       fab_wr_ready <= 1'b0;
     end else begin

@@ -419,6 +419,36 @@ foreach name {VDD VSS} {
 report supply_pins [expr {[llength $supply_misses] == 0}] \
   "VDD and VSS pins on M7[expr {[llength $supply_misses] ? ", missing for [join $supply_misses {, }]" : ""}]"
 
+# Check that the grid reaches every macro
+# Each macro's supply pins are on M4, so each supply net needs M4 to M5 and M5 to M6 cuts inside the macro's
+# outline. With the stacked macros abutting, the top one got no M5 to M6 cut and its supplies were cut off.
+set macro_supply_misses {}
+set macro_count 0
+foreach inst $macros {
+  incr macro_count
+  set box [$inst getBBox]
+  foreach name {VDD VSS} {
+    set cuts {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax]
+            || [$sbox yMin] < [$box yMin] || [$sbox yMax] > [$box yMax]} {
+          continue
+        }
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        dict incr cuts [[$via getBottomLayer] getName]
+      }
+    }
+    foreach layer {M4 M5} {
+      if {![dict exists $cuts $layer]} {
+        lappend macro_supply_misses "[$inst getName] $name has no cut from $layer"
+      }
+    }
+  }
+}
+report macro_supplies [expr {$macro_count > 0 && [llength $macro_supply_misses] == 0}] \
+  "$macro_count macros, [llength $macro_supply_misses] supply connections missing[expr {[llength $macro_supply_misses] ? ": [join [lrange $macro_supply_misses 0 5] {; }]" : ""}]"
+
 set wired_nets 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -5,18 +5,9 @@ read_db $results/3_place.odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Read the slow and fast corners
-# The SRAM views exist only at the typical corner, so both corners read the same macro Liberty.
-source $platform/liberty_suppressions.tcl
-define_corners slow fast
-foreach file $liberty_files {
-  read_liberty -corner slow $file
-  if {[string match *fake* $file]} {
-    read_liberty -corner fast $file
-  } else {
-    read_liberty -corner fast [string map {_SS_ _FF_} $file]
-  }
-}
+# Read the slow and fast corners and the functional constraints
+source flow/scripts/timing.tcl
+read_corners
 read_sdc flow/constraints/func.sdc
 
 # Set the wire parasitics
@@ -127,9 +118,9 @@ foreach iterm $loads {
 detailed_placement
 
 # Give the trunk a double width and spacing on M6 and M7
-create_ndr -name clock_trunk \
-  -width {M1 0.036 M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-  -spacing {M1 0.036 M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# The layers below keep their own width, because double-width M4 and M5 at the via stacks broke the
+# rectangle rule of the router's checker (15 markers).
+create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
 foreach net [lrange $trunk_nets 0 end-1] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -142,6 +133,32 @@ set tree_nets [concat [list $tap_net] [gated_nets $tap_net] [list $register_cloc
 puts "[clock format [clock seconds] -format %T] Tree from [llength $tree_nets] nets"
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -buf_list $tree_masters -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+
+# Put the root buffer of each gated tree beside its clock gate
+# The builder places a gated tree's root buffer near the middle of its registers, so the clock gate, the
+# weakest cell on the path, drove up to 40 um of wire: 80 ps and a 136 ps slew at the slow corner. Beside the
+# gate, the root buffer drives that wire instead.
+set moved_roots 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  [lindex $loads 0] setLocation $x $y
+  incr moved_roots
+}
+detailed_placement
+puts "Moved $moved_roots gated tree roots beside their clock gates"
 
 # Find the leaf nets of the ungated core tree
 proc leaf_nets {net} {
@@ -201,13 +218,6 @@ foreach inst [lsort -unique [lmap iterm $sram_clock_pins {$iterm getInst}]] {
 
 # Legalize the clock buffers
 detailed_placement
-
-# Read the latency of a clock pin at the slow corner in ps
-proc latency {pin_name} {
-  set pin [sta::get_pin_error pin $pin_name]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $times clk slow] * 1e12}]
-}
 
 # Find the register and SRAM clock pins below a net
 proc sinks_below {net} {
@@ -308,6 +318,7 @@ dict for {name group} $groups {
 }
 set target [expr {$weighted / $count}]
 puts [format "Balancing %d clock groups to %.1f ps" [dict size $groups] $target]
+
 set delays 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set inserted 0
@@ -344,107 +355,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts "Inserted $delays delay buffers"
 
-# Find the registers on port paths
-# Each functional port is traced through buffers and gates to the first registers on its paths. Scan, test
-# and reset ports reach every register, so they are left out.
-proc port_registers {} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {![regexp {^(dfi|fab|sch|reg)_} [$bterm getName]] || $net eq "NULL"} {
-      continue
-    }
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set frontier [list $net]
-    set seen {}
-    while {[llength $frontier]} {
-      set next {}
-      foreach net $frontier {
-        if {[dict exists $seen $net]} {
-          continue
-        }
-        dict set seen $net 1
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])
-              || [[$inst getMaster] isBlock]} {
-            continue
-          }
-          if {[[$inst getMaster] isSequential]} {
-            dict set found [$inst getName] 1
-            continue
-          }
-          foreach other [$inst getITerms] {
-            if {(($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal]))
-                && [$other getNet] ne "NULL"} {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-      set frontier $next
-    }
-  }
-  return [dict keys $found]
-}
-set port_register_pins {}
-foreach name [port_registers] {
-  if {![string match ICG* [[[$block findInst $name] getMaster] getName]]} {
-    lappend port_register_pins [get_full_name [sta::get_pin_error pin "$name/CLK"]]
-  }
-}
-puts "[llength $port_register_pins] registers on port paths"
-
-# Report the tree at the slow corner
-proc report_tree {stage} {
-  global sram_clock_pins port_register_pins
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  foreach clock {clk reg_clk} {
-    set times {}
-    dict for {pin corners} [dict get $latencies $clock] {
-      dict set times [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
-    }
-    set values [dict values $times]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {$clock eq "clk"} {
-      foreach iterm $sram_clock_pins {
-        lappend values [latency "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    set port_offset 0.0
-    foreach pin $port_register_pins {
-      if {[dict exists $times $pin]} {
-        set port_offset [expr {max($port_offset, abs([dict get $times $pin] - $mean))}]
-      }
-    }
-    puts [format "%s, %s: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps, port registers within %.1f ps of the mean" \
-      $stage $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
-      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $port_offset]
-  }
-}
 report_tree "Clock tree"
 
 # Save the tree before repair
 write_db $results/4_1_tree.odb
 puts "Wrote $results/4_1_tree.odb"
 
-# Report the worst setup and hold slack at each corner
-proc report_slack {stage} {
-  foreach corner {slow fast} {
-    puts [format "%s, %s corner: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" $stage $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner]]
-  }
-}
-
 # Read the constraints again against the built tree
-# The port budgets now count from the register nearest the mean arrival at each corner. The scan enable and
-# test mode are freed so that hold repair sees the shift paths, but their setup is timed only in the shift
-# mode at 10 ns: at 909 ps the scan enable reaches the reg_clk registers 1 ps after a clk edge.
-set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+read_built_constraints
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 estimate_parasitics -placement
 report_slack "Clock tree"
@@ -469,20 +387,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
   > $results/4_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -corner fast \
   > $results/4_cts_hold_paths.rpt
-set cell_area 0.0
-set cells 0
-set slvt_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && [$master getName] ne $tap_master} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-      incr slvt_cells
-    }
-  }
-}
-puts [format "After repair: %d cells, %.1f um2, SLVT %.1f%% of cells" $cells $cell_area [expr {100.0 * $slvt_cells / $cells}]]
+report_cells "After repair"
 
 # Save the tree
 write_db $results/4_cts.odb

@@ -1,12 +1,17 @@
 # Fill and GDS
 
 source flow/scripts/setup.tcl
-read_db $results/5_route.odb
+read_db $results/5_2_eco.odb
 set block [ord::get_db_block]
 
 # Fill every row
-# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires. Each gap
+# takes the fillers of its neighbours' threshold voltage, so all three flavours are offered.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement
 
 # Connect the supply pins of the fillers
@@ -48,9 +53,10 @@ exec klayout -zz -rd design_name=[$block getName] -rd in_def=$results/6_final.de
   -r $flow_home/util/def2stream.py > $results/6_final_gds.log 2>@1
 puts "Wrote $results/6_final.gds"
 
-# Draw the routed layout without the grid
+# Draw the routed layout without the grid and the fillers
 gui::show "
-  gui::set_display_controls {Shape Types/Routing/*} visible false
+  gui::set_display_controls {Nets/Power} visible false
+  gui::set_display_controls {Nets/Ground} visible false
   gui::set_display_controls {Instances/Physical/*} visible false
   gui::set_display_controls {Misc/Instances/Names} visible false
   gui::fit

@@ -52,6 +52,9 @@ set dfi_band 10.8
 set fabric_band 8.64
 set channel 4.32
 set halo 2.16
+# Stacked macros stand one 2.16 um step apart, because the pins at the top of one and at the bottom of the
+# next broke the M4 spacing rule where they abutted.
+set stack_gap 2.16
 
 # Place each pseudo-channel's macros
 # Pc0 faces its pins east (MY) from the west edge, pc1 faces them west (R0) from its east edge.
@@ -74,7 +77,7 @@ foreach pc {0 1} {
     set master [[[$block findInst $name] getMaster] getName]
     set x [expr {$pc == 0 ? $outer : $outer - $width($master)}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    set y [expr {$y + $height($master)}]
+    set y [expr {$y + $height($master) + $stack_gap}]
   }
 
   # Place the return buffers in a row under the fabric band, centred in the half, with a channel on each pin side
