@@ -160,6 +160,31 @@ foreach gate [$block getInsts] {
 detailed_placement
 puts "Moved $moved_roots gated tree roots beside their clock gates"
 
+# Strengthen the clock gates whose root buffer could not stay beside them
+# A gate in a full band, such as the fabric band, keeps its root buffer up to 40 um away once the buffers are
+# legalized, so it gets a gate strong enough for that wire.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set strengthened 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > 5.0 * $dbu} {
+        $gate swapMaster $strong_gate
+        incr strengthened
+        break
+      }
+    }
+  }
+}
+detailed_placement
+puts "Strengthened $strengthened clock gates whose tree root stands over 5 um away"
+
 # Find the leaf nets of the ungated core tree
 proc leaf_nets {net} {
   set leaves {}

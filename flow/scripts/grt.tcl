@@ -36,9 +36,11 @@ repair_timing -setup -repair_tns 100
 
 # Repair hold on wires estimated from the placement
 # On the global routes the first pass of hold repair had not ended after ten minutes, and hold paths are short.
+# The margin covers part of what the estimate missed against the extracted wires in an earlier route of
+# revision A (-28.9 ps at FF after a repair with 5 ps), and the ECO after routing repairs the rest.
 puts "[clock format [clock seconds] -format %T] Hold repair"
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 
 # Legalize the repairs and route again
 # Legalizing in the router's incremental mode crashed on the nets of the new hold buffers, so the design is
