@@ -10,11 +10,29 @@ the channel's scheduler (west).
 Views
 -----
 
-For each revision the hand-off holds the routed database, the GDS, a LEF abstract, a Liberty timing model, the
-final netlist, the SPEF of the slow and fast corners and the SDC of each mode. The abstract and the timing model
-are to be written from the routed database, one corner per session, from an SDC without a driving cell on the
-clock ports, so that the model's arcs do not count the clock driver twice. The README says which of these views
-are built so far.
+For each revision the hand-off holds the routed database (``6_final.odb``, ``6_final.def``), the GDS and the views
+that ``make views-a`` or ``make views-b`` writes to ``build/<level>/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``<level>.lef``
+     - Abstract of the routed block, with the occupied layers blocked
+   * - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - Timing model at each corner, each written in a session of its own
+   * - ``<level>.v``
+     - Final netlist without fillers and taps
+   * - ``<level>.spef``
+     - Parasitics extracted from the routed wires with the platform's rules, which serve every corner
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - Constraints of the functional and the shift mode
+   * - ``<level>_SS.sdc`` and the others
+     - The functional constraints that each timing model was written from, without ``set_driving_cell``
+
+The timing models are written from constraints without a driving cell on the inputs, so that the model's arcs
+do not count the port driver, and the driver at your level applies instead.
 
 The 16 SRAM macros inside the block have typical Liberty views only. They are timed with a 10% derate, and every
 timing figure that depends on them is an estimate.

@@ -14,7 +14,7 @@ define run_backend_stage
 	@echo "Revision $(1): $(2)"
 	@$(call openroad_run,$(1)) flow/scripts/$(2).tcl > $(BUILD_DIR)/$(level_$(1))/logs/$(3).log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(level_$(1))/logs/$(3).log; exit 1; }
-	@grep -E "^(Wrote|Tree|Clock|Balancing|Inserted|Swapped|After|Global route|Routed|ECO|Every|Trunk)" \
+	@grep -E "^(Wrote|Tree|Clock|Balancing|Inserted|Swapped|After|Global route|Routed|Renamed|ECO|Every|Trunk)" \
 	  $(BUILD_DIR)/$(level_$(1))/logs/$(3).log || true
 endef
 

@@ -17,4 +17,17 @@ place_a_5,ad38849-dirty,place,1.4,0.0,9.5,,,13779.8,88318,"second synthesis; sca
 place_b_4,ad38849-dirty,place,3.2,0.0,9.1,,,13769.7,88282,"beside place_a_5; 2300 kept pins at revision A's places"
 place_a_6,ad38849-dirty,place,1.4,0.0,9.5,0,,13780.7,88320,"scan enable tree by odb in 7 s, 523 buffers 9 deep; trial global route without overflow; early sign-off 5 groups passed"
 place_b_5,ad38849-dirty,place,3.2,0.0,9.1,0,,13769.8,88282,"beside place_a_6; trial global route without overflow; early sign-off 5 groups passed"
-route_a_5,256c6b0-dirty,detailed route,0.3,0.0,-24.7,0,15121,,,"as route_a_4 with setup repaired again on the second global route (+0.3 ps at SS, hold -24.7 ps at FF left for after routing); detailed route iteration 0 ended with 19036 violations, iteration 1 at 70% with 15121 when the session ended; not converged"
+route_a_5,256c6b0-dirty,detailed route,-23.3,-104.8,-28.9,0,19,15291.8,103743,"setup repaired again on the second global routes (+0.3 ps there); trunk 126 of 130 um on M6 and 58 of 67 um on M7; 19 markers after 64 iterations: 15 rect-only at the trunk's double-width via stacks, 4 M4 spacing where the stacked raw store macros abut; extracted at SS and FF: clk insertion 301.3 to 382.2 ps, skew 80.9 ps, port registers within 33.7 ps"
+final_a_1,256c6b0-dirty,final,-23.3,-104.8,-28.9,0,19,15291.8,103743,"424883 fillers in all three flavours, every supply pin connected; 6_final.odb and .def written before parasitics; GDS streamed by KLayout with the platform's .lyt, fakeram cells left empty"
+cts_b_1,256c6b0-dirty,cts,-19.3,-34.2,-1.0,,,15227.6,102804,"same scripts as cts_a_1, trunk rule on M6 and M7 only; 194 groups, 441 delay buffers; clk insertion 324.0 to 387.4 ps (target 350, missed), skew 63.3 ps, port registers within 39.4 ps; wires estimated from placement"
+route_b_1,256c6b0-dirty,global route,-2.9,-4.9,-1.7,0,,,,"first routes 26.0%, -65.5 ps; hold 326 endpoints, 329 buffers; second routes 26.5%, -20.8 ps, repaired to -2.9 ps; detailed routing restarted from 5_1_global_route.odb with at most 30 passes"
+synth_3,4a33c58,synth,,,,,,12088.5,87074,"one fab_wr_ready register in each pseudo-channel (keep); 18,441 flops; area without the 16 macros (6,271.8 um2)"
+place_a_7,4a33c58,place,2.8,0.0,10.6,,,13856.7,89264,"stacked macros 2.16 um apart; 43.9% at the floorplan, 44.7% placed; floorplan check with macro_supplies passes"
+place_b_6,4a33c58,place,3.2,0.0,9.2,,,13848.3,89276,"beside place_a_7; 46.8% at the floorplan, 47.6% placed"
+cts_a_5,1a13b91,cts,-21.7,-83.6,0.2,,,15372.1,105708,"clk insertion 336.2 to 390.5 ps (cap 350 missed), skew 54.3 ps, port registers within 21.5 ps; 13,433 hold buffers at margin 5; SLVT 2.4%; placement estimate"
+cts_b_5,1a13b91,cts,-25.7,-192.0,-1.0,,,15256.8,104244,"clk insertion 314.2 to 383.8 ps (cap 350 missed), skew 69.5 ps, port registers within 36.6 ps; 12,006 hold buffers; SLVT 2.5%; placement estimate"
+grt_a_6,1a13b91,global route,0.0,0.0,-5.5,0,,,,"first routes 24.7%, 883,156 um, -33.6 ps; 9,808 hold buffers at a 15 ps margin; second routes 25.9%, 930,653 um, -69.6 ps, repaired to 0.0 ps"
+grt_b_2,1a13b91,global route,-19.9,-19.9,-57.1,0,,,,"first routes 26.1%, 881,104 um, -31.0 ps; 10,661 hold buffers; second routes 30.9%, 1,033,577 um (11 extra passes), -290.3 ps, repaired to -19.9 ps; FF hold -57.1 ps"
+route_a_6,1a13b91,detailed route,-19.5,-42.6,-13.5,0,0,16094.9,115544,"pin access 15 min, passes 71 min at 7 threads, 17.6 GB; extracted: clk insertion 304.9 to 363.5 ps, skew 58.6 ps, port registers 26.2 ps"
+route_b_2,1a13b91,detailed route,-73.5,-1947.3,-68.7,0,0,16042.7,114940,"passes 81 min, 18.1 GB; extracted: clk insertion 305.8 to 448.2 ps, skew 142.5 ps, port registers 72.5 ps; 208 slew violations; a leaf driving four clock gates over 51 fF"
+eco_a_1,1a13b91,eco,-8.7,-19.4,2.8,0,0,16113.8,115795,"repair on extracted wires: 515 nets routed again, 0 markers; clk insertion 304.8 to 364.2 ps, skew 59.4 ps, port registers 26.4 ps; flow setup includes test-mode reset bypass paths"

@@ -19,6 +19,22 @@ foreach corner {slow fast} {
 }
 report_slack "Routed"
 
+# Keep the routed database where nothing needs repair
+# A repair reroutes the changed nets, and the router's pin access alone takes about 20 minutes, so a clean
+# database is only copied.
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "Routed: $slew_violations slew and $cap_violations capacitance violations"
+if {[sta::worst_slack -max -corner slow] >= 0.0 && [sta::worst_slack -min -corner fast] >= 2.0
+    && [sta::worst_slack -min -corner slow] >= 2.0 && $slew_violations == 0 && $cap_violations == 0} {
+  puts "ECO: nothing to repair"
+  write_db $results/5_2_eco.odb
+  puts "Wrote $results/5_2_eco.odb"
+  file copy -force $results/5_route.spef $results/5_2_eco.spef
+  report_slack "After ECO"
+  exit
+}
+
 # Record where each cell stands and how it is placed
 set before {}
 foreach inst [$block getInsts] {

@@ -29,6 +29,23 @@ if {$open_supplies} {
 }
 puts "Every supply pin is connected"
 
+# Rename each net that shares its name with an instance
+# Verilog gives instances and nets one name space, and the scan enable tree of the placement stage named each
+# buffer and its output net alike, so the netlist written from the database could not be read back.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that shared an instance's name"
+
 # Save the final database and DEF before any parasitics
 write_db $results/6_final.odb
 puts "Wrote $results/6_final.odb"
