@@ -115,6 +115,51 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Drop the wires of the neighbours' nets too
+# The router found no access point on a pin beside a new hold buffer (DRT-1231) while that pin's old wire was
+# kept, so every cell within 2 um of a changed cell has its nets routed again as well.
+set bin [expr {int(10.0 * $dbu)}]
+set reach [expr {int(2.0 * $dbu)}]
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [lrange [dict get $before $name] 0 1] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set box_coordinates [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    for {set x [expr {[lindex $box_coordinates 0] / $bin - 1}]} {$x <= [lindex $box_coordinates 2] / $bin} {incr x} {
+      for {set y [expr {[lindex $box_coordinates 1] / $bin - 1}]} {$y <= [lindex $box_coordinates 3] / $bin} {incr y} {
+        dict lappend changed_boxes $x,$y $box_coordinates
+      }
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+  if {![dict exists $changed_boxes $key]} {
+    continue
+  }
+  foreach near [dict get $changed_boxes $key] {
+    lassign $near x_min y_min x_max y_max
+    if {[$box xMax] >= $x_min && [$box xMin] <= $x_max && [$box yMax] >= $y_min && [$box yMin] <= $y_max} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+      break
+    }
+  }
+}
+puts "ECO: $neighbours more nets of neighbouring cells"
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
