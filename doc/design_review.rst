@@ -152,7 +152,9 @@ In the table, ``tb`` stands for ``tb/penticton_ecc_tb.sv`` with the named ``+tes
      - ``tests/reset_xcheck.sh``, reset paths in the timing of ``signoff run signoff/penticton_ecc.toml``,
        ``tb +test=core_reset``
      - Fixed in ``rtl/ecc_reset_sync.sv``. ``tb +test=core_reset`` and ``tests/reset_xcheck.sh`` pass, the
-       latter once ``fab_rd_poison`` and ``fab_rd_class`` were given a reset. Reset timing not run yet.
+       latter once ``fab_rd_poison`` and ``fab_rd_class`` were given a reset. In the sign-off run of revision
+       A the reset inputs are timed by their ``set_max_delay`` and the checks slack, constrained and
+       crossings pass for them. Revision B is not run yet.
    * - S4
      - With two dead pins, tag 5's first issue keeps a slot, its reissue is uncorrectable again and keeps
        the slot too, and nothing frees it. Reused, tag 5 holds two slots, so the compare may use the wrong raw

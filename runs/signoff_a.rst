@@ -6,7 +6,7 @@ and ``6_final.gds`` of ``final_a_2``: the scripts of commit 0ee40b6 (the ECO sta
 stage with the nets renamed apart from the instances) on the synthesis of 4a33c58. It started with the earlier
 ``signoff/pending``, which still held a row for every check of this level, so each check that passed is
 reported as failed with "nothing fails under the pending row", and the verdict is FAIL for that reason alone.
-The rows were replaced by the real misses below. A second whole run with the new rows has not been made.
+The rows were replaced by the real misses below. A second whole run with the new rows has not been made. The run took 56 minutes at 8 jobs.
 
 An earlier start of this run, on the final database before the renaming, stopped the netlist checks at once:
 Yosys could not read the netlist written from the database, because the scan enable tree named 502 buffers
@@ -51,7 +51,15 @@ Results
      - 1 of 2 items
      - VDD within 3%; VSS 11.3% (79.1 mV) at ``clock_sram_11`` (70.6, 133.9 um), in the first row of the
        fabric band over pc0's return buffers; pc1's band reaches about 49 mV
-@@MORE@@
+   * - clocks, sdc, constrained, exceptions
+     - pass
+     - port registers near their mean arrival; reset inputs timed by ``set_max_delay`` alone
+   * - goals, record
+     - pass; 15 figures written to ``runs/signoff.csv``
+     - bench 281.6 Gb/s; power 174.8 mW; worst setup -6.1 ps, worst hold +2.8 ps; 79,002 timed endpoints
+   * - levels, faults, frozen, rebuilt
+     - not applicable
+     - no hardened block, fault, frozen item or rebuilt view is listed
 
 Diagnosis
 ---------

@@ -11,7 +11,13 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ## Status
 
-The design is not signed off. Revision A is routed, repaired by ECO, filled and streamed to GDS, and its hand-off views are written. Its whole sign-off run (`runs/signoff_a.rst`) found two timing misses of a few picoseconds, 31 scan-enable pins over the slew limit and two DRC markers at the clock tap; every other check passed. Revision B is routed with no router marker, but its ECO stage stopped once and was running again at this commit, so it has no final database, GDS or sign-off run yet.
+The design is not signed off. Revision A is routed, repaired by ECO, filled and streamed to GDS, and its
+hand-off views are written. Its whole sign-off run (`runs/signoff_a.rst`) found four misses: setup 6.1 ps
+short on two endpoints, 31 scan enable pins over the slew limit, two DRC markers at the clock tap and an
+11.3% VSS drop in the fabric band. Every other check passed. Its verdict reads FAIL, also because the
+pending rows at its start still covered the checks that passed; those rows are now replaced by the misses.
+Revision B is routed with no router marker, but its ECO stage stopped once and was running again at this
+commit, so it has no final database, GDS or sign-off run yet.
 
 The figures below come from the runs named in the last column, recorded in `runs/` (`runs/runs.csv` and a
 note for each). The physical runs used the scripts of commit 1a13b91 through detailed routing and those of
@@ -21,7 +27,7 @@ slow corner for setup and at the slow and fast corners for hold.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | -6.1 ps setup at SS on 2 endpoints (a port to a clock gate), hold met at SS, TT and FF | -73.5 ps setup, -68.7 ps hold at FF after routing, before the ECO (flow) | `signoff_a`; `route_b_2` |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | -6.1 ps setup at SS on 2 endpoints (a port to a clock gate); hold +2.8 ps, met at SS, TT and FF in both modes | -73.5 ps setup, -68.7 ps hold at FF after routing, before the ECO (flow) | `signoff_a`; `route_b_2` |
 | Clock insertion delay at most 350 ps at SS | 304.8 to 364.2 ps (missed by 14.2 ps) | 305.8 to 448.2 ps after routing (missed) | `tests/tree_check.tcl` on `final_a_2`; `route_b_2` |
 | Clock skew at most 80 ps | 59.4 ps | 142.5 ps after routing (missed) | as above |
 | Port registers within 45 ps of the mean arrival | 26.4 ps | 72.5 ps after routing (missed) | as above |
@@ -42,7 +48,7 @@ What is closed:
   Murphi models of the retry protocol. `signoff run --only lock,design,bench,coverage,mutants,size` passes
   (lines 100%, branches 97.7%).
 - Synthesis (87,074 cells), both floorplans and placements, scan in 16 chains, both clock trees, global and
-  detailed routing of both revisions with no router marker, the ECO stage, fill and GDS.
+  detailed routing of both revisions with no router marker, and the ECO stage, fill and GDS of revision A.
 - The own checks: four-state reset, pin comparison between the revisions, scan shift through every chain, the
   floorplan check of each revision, and the tree check of a finished revision. Each but the scan shift was
   seen to fail on a bad input (`runs/checks_2.rst`).
