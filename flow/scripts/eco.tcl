@@ -163,6 +163,81 @@ proc feed_cut_rails {} {
 set fed_rails [feed_cut_rails]
 puts "ECO: $fed_rails rail crossings fed"
 
+# Feed the small SRAMs over more M6 straps
+# A 6 um tall check-bit macro meets one core M6 strap of each net, so its whole current reaches M7 through that
+# strap and two or three V6 arrays. Revision A's sign-off read 24.3 mV of VSS drop at pc0's west-edge check-bit
+# macro against 9.8 mV at the cells 10 um east of it (signoff_a_3, runs/signoff_3.rst); revision B read 3.50%
+# and 3.65% at the same macro of pc1 by its east edge (signoff_b_1). Each macro of the named masters gets an M6
+# strap of each net 1.8 um and 3.6 um from the core grid's, inside its outline, with V5 arrays to its macro
+# grid's M5 straps and V6 arrays to the M7 straps of its net that cross it. In a probe on revision A's final
+# layout with the macros' power alone, the drop between the macro and those cells fell by 42% (runs/eco_3.rst).
+# The router then clears any signal wire from the new shapes.
+proc feed_small_macros {masters} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m6 [$tech findLayer M6]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set mx0 [$bbox xMin]; set my0 [$bbox yMin]; set mx1 [$bbox xMax]; set my1 [$bbox yMax]
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      set m5 {}; set m6_straps {}; set m7 {}; set v5 ""; set v6 ""
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} { continue }
+            set bottom [[$via getBottomLayer] getName]
+            lassign [$box getViaXY] x y
+            if {$bottom eq "M5" && $v5 eq "" && $x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} { set v5 $via }
+            if {$bottom eq "M6" && $v6 eq ""} { set v6 $via }
+            continue
+          }
+          set layer [[$box getTechLayer] getName]
+          if {$layer eq "M5" && [$box xMin] >= $mx0 && [$box xMax] <= $mx1 && [$box yMin] < $my1 && [$box yMax] > $my0
+              && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} {
+            lappend m5 [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+          } elseif {$layer eq "M6" && [$box xMax] > $mx0 && [$box xMin] < $mx1 && [$box yMax] - [$box yMin] < 1000} {
+            lappend m6_straps [list [$box yMin] [$box yMax]]
+          } elseif {$layer eq "M7" && [$box xMin] >= $mx0 && [$box xMax] <= $mx1 && [$box yMin] <= $my0 && [$box yMax] >= $my1} {
+            lappend m7 [expr {([$box xMin] + [$box xMax]) / 2}]
+          }
+        }
+      }
+      if {$v5 eq "" || $v6 eq "" || ![llength $m6_straps] || ![llength $m5]} {
+        error "feed_small_macros: [$inst getName] $net_name: [llength $m6_straps] M6 straps, [llength $m5] M5 straps, via templates '$v5' '$v6'"
+      }
+      # The core grid's phase: a strap of this net every 5.4 um, new ones 1.8 um apart in between
+      lassign [lindex $m6_straps 0] y0 y1
+      set height [expr {$y1 - $y0}]
+      set existing {}
+      foreach strap $m6_straps { lappend existing [lindex $strap 0] }
+      set wire [odb::dbSWire_create $net ROUTED]
+      set k [expr {int(floor(double($my0 - $y0) / 1800)) - 1}]
+      for {set ya [expr {$y0 + $k * 1800}]} {$ya < $my1} {incr ya 1800} {
+        set yb [expr {$ya + $height}]
+        if {$ya < $my0 + 200 || $yb > $my1 - 200 || [expr {($ya - $y0) % 5400}] == 0} { continue }
+        set yc [expr {($ya + $yb) / 2}]
+        odb::dbSBox_create $wire $m6 $mx0 $ya $mx1 $yb STRIPE
+        foreach strap $m5 {
+          lassign $strap x s0 s1
+          if {$yc > $s0 && $yc < $s1} { odb::dbSBox_create $wire $v5 $x $yc STRIPE }
+        }
+        foreach x $m7 { odb::dbSBox_create $wire $v6 $x $yc STRIPE }
+        incr added
+        puts "  [$inst getName] $net_name: M6 strap at y [format %.3f [expr {$yc / 1000.0}]] um, [llength $m5] M5 and [llength $m7] M7 crossings"
+      }
+    }
+  }
+  return $added
+}
+set fed_macros [feed_small_macros fakeram7_64x28]
+puts "ECO: $fed_macros M6 straps added over the check-bit macros"
+
 # Keep the trunk's double width on its run layer
 # Each trunk net had the double width on M6 and M7, and sign-off's deck bars a double-width wrong-way M6 jog
 # where the last trunk net reaches the tap (M6.W.3, runs/signoff_a.rst). Each trunk net now keeps the double
@@ -203,7 +278,7 @@ set cap_violations [sta::max_capacitance_violation_count]
 puts "Routed: $slew_violations slew and $cap_violations capacitance violations"
 if {[sta::worst_slack -max -corner slow] >= 0.0 && [sta::worst_slack -min -corner fast] >= 2.0
     && [sta::worst_slack -min -corner slow] >= 2.0 && $slew_violations == 0 && $cap_violations == 0
-    && $fed_rails == 0 && ![llength $rerouted_trunks]} {
+    && $fed_rails == 0 && $fed_macros == 0 && ![llength $rerouted_trunks]} {
   puts "ECO: nothing to repair"
   write_db $results/5_2_eco.odb
   puts "Wrote $results/5_2_eco.odb"
@@ -376,29 +451,122 @@ foreach net [$block getNets] {
 puts "ECO: $dropped nets to route again"
 global_route -end_incremental -congestion_report_file $results/5_2_eco_congestion.rpt
 
-# Route in detail
-puts "[clock format [clock seconds] -format %T] Detailed route"
-detailed_route -output_drc $results/5_2_eco_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 30
-set violations 0
-set report [open $results/5_2_eco_drc.rpt]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr violations
+# Route in detail and count the router's markers
+proc route_detail {results} {
+  puts "[clock format [clock seconds] -format %T] Detailed route"
+  detailed_route -output_drc $results/5_2_eco_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 30
+  set violations 0
+  set report [open $results/5_2_eco_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+  return $violations
+}
+
+# Extract the wires and time on them
+proc extract_and_read {results platform} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/5_2_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_2_eco.spef
   }
 }
-close $report
-puts "ECO routed: $violations violations"
 
-# Save the database before extraction
+# Count the pins over Liberty's slew limit and the drivers over their capacitance limit at both corners
+proc electrical_violations {} {
+  set pins {}
+  foreach corner {slow fast} {
+    foreach check {max_slew max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types -$check -violators -corner $corner
+      set report [sta::redirect_string_end]
+      foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+          dict set pins $pin_name 1
+        } elseif {[string match "*VIOLATED*" $line]} {
+          puts "electrical_violations: line of the $check report not parsed, counted as a violation: $line"
+          dict set pins "unparsed $corner $check [dict size $pins]" 1
+        }
+      }
+    }
+  }
+  return [dict size $pins]
+}
+
+set violations [route_detail $results]
+puts "ECO routed: $violations violations"
+extract_and_read $results $platform
+report_slack "After ECO routing"
+
+# Repair the slew and capacitance that the extracted wires show
+# The repair above times the nets that it makes without wires, since the routed stage's SPEF has none for them:
+# revision A's ECO made a 69-pin net behind one BUFx16f that read 325 ps of slew at FF once routed, against
+# the 320 ps limit (signoff_a_3). A probe on that layout read 30.6 fF of routed wire on it. Where the extracted
+# wires show a pin over a limit, repair_design runs again on them, the new and resized cells are legalized
+# with every other cell locked, and only the nets of changed cells lose their wires and are routed again.
+set electrical [electrical_violations]
+puts "ECO: $electrical pins over the slew or capacitance limit on the extracted wires"
+if {$electrical > 0} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+  }
+  check_placement
+  set changed_nets {}
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lrange [dict get $before $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO slew round: $changed_cells cells new, moved or resized, [dict size $changed_nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $results/5_2_eco_congestion_2.rpt
+  if {$changed_cells > 0} {
+    set violations [route_detail $results]
+    puts "ECO slew round routed: $violations violations"
+    extract_and_read $results $platform
+  }
+  puts "ECO: [electrical_violations] pins over the slew or capacitance limit after the slew round"
+}
+
+# Save the database, its parasitics written above
 write_db $results/5_2_eco.odb
 puts "Wrote $results/5_2_eco.odb"
 
-# Time the result on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_2_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_2_eco.spef
-}
+# Report the result on the extracted wires
 report_slack "After ECO"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -corner slow \
   > $results/5_2_eco_paths.rpt
