@@ -64,3 +64,7 @@ signoff_a_2,3c7ba21,signoff,5.7,,3.1,,0,16118.1,115797,"whole run on final_a_4 a
 signoff_a_3,7d6a120,signoff,5.7,,3.1,,0,16118.1,115797,"whole run on final_a_5 at 7 jobs, 61 minutes: SIGNOFF OPEN, 26 passed, open ir (VSS 3.48%) and electrical (10 pins of one net at FF up to 325.1 ps); power 174.8 mW, wire 739,260 um (runs/signoff_3.rst)"
 eco_b_5,d75b90f,eco,-40.4,-277.6,3.6,,0,15528.8,107859,"eco.tcl of d75b90f on route_b_4, outside build/: 18 slew nets repaired (21 buffers), 2,589 hold buffers, 2,618 cells changed; 107,529 nets routed again, 0 markers, 73 minutes of passes, 19.5 GB; after routing setup -40.4 ps at SS from fab_rd_ready_pc0 to the enables of pc0's skid clock gates, hold +11.8 ps (SS) and +3.6 ps (FF); clk insertion 288.8 to 363.5 ps, skew 74.7 ps, port registers 39.0 ps; not finished or signed off"
 final_b_2,f62de96,final,5.6,0.0,0.3,,,,,"finish.tcl of f62de96 on eco_b_5, outside build/: 10 clock gates swapped to SLVT (pc0's skid gates from -40.4 ps), 59 cells of 14 late paths and 1 slew driver swapped; 0 pins over the slew limit in the flow's timing; setup +5.6 ps (SS), hold +0.3 ps (FF); 6_final.gds written; no views, own checks or sign-off run"
+grt_a_8,dbd5a7a,global route,0.2,0.0,-2.1,0,,,,"rebuild of revision A from cts_a_7 of this build with grt.tcl's 5 ps hold margin: first routes 883,183 um, -33.6 ps; 226 hold buffers (9,808 at 15 ps in grt_a_7); second routes 900,757 um, 25.1% usage, no overflow, -37.7 ps, repaired to +0.2 ps; hold +6.5 ps (SS), -2.1 ps (FF)"
+grt_b_5,dbd5a7a,global route,0.1,0.0,-5.7,0,,,,"revision B again from its tree of this build at the 5 ps margin, in build/: 971 hold buffers, second routes 920,703 um, 27.3% usage, no overflow; every figure equal to grt_b_4 (built outside build/)"
+route_a_8,dbd5a7a,detailed route,-3.4,-5.2,-16.6,0,0,15396.2,105958,"route.tcl on grt_a_8: 0 markers after 76 minutes of passes, 17.0 GB; extracted: clk insertion 304.7 to 360.8 ps, skew 56.1 ps, port registers 27.3 ps; hold -12.1 ps (SS), -16.6 ps (FF) for the ECO; 9,579 cells fewer than route_a_7"
+route_b_5,dbd5a7a,detailed route,-32.1,-84.9,-8.3,0,0,15335.6,105249,"route.tcl on grt_b_5 in build/, beside route_a_8 at 7 threads each: 0 markers; every figure equal to route_b_4"

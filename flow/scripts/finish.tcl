@@ -140,6 +140,68 @@ dict for {inst twin} $slew_drivers {
 }
 puts "Swapped [dict size $slew_drivers] drivers of [dict size $slew_pins] pins over $slew_guard ps of slew to SLVT"
 puts "Final: [sta::max_slew_violation_count] pins over the slew limit"
+
+# Slow the cells of short paths that miss hold
+# The ECO repairs hold before it routes every net again, and the new routes left revision A's hold at -1.8 ps
+# at FF (eco_a_6, runs/eco_3.rst). Each standard cell on a path under the hold margin at either corner gets its
+# twin of the next slower threshold voltage (SLVT to LVT, LVT to RVT), which has the same outline and pins, so
+# no net is routed again. A cell is swapped only while the setup slack through its output keeps this stage's
+# setup guard at the slow corner. Clock nets, registers and clock gates are left alone, as above. Up to five
+# rounds, each on the timing after the last.
+set hold_margin 2.0
+set setup_guard 30.0
+proc slower_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+}
+set slowed_cells 0
+for {set round 1} {$round <= 5} {incr round} {
+  set pins {}
+  set path_count 0
+  foreach corner {fast slow} {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin]
+    incr path_count [llength $paths]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+          dict set pins [get_full_name $pin] 1
+        }
+      }
+    }
+  }
+  set swaps {}
+  set kept 0
+  foreach pin_name [dict keys $pins] {
+    set pin [get_pins $pin_name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set twin [slower_twin [$inst getMaster]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$twin eq "NULL" || $net eq "NULL" || [$net getSigType] eq "CLOCK"
+        || [regexp {^(ICG|DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {![string is double -strict $setup_slack] || $setup_slack < $setup_guard} {
+      incr kept
+      continue
+    }
+    dict set swaps $inst $twin
+  }
+  dict for {inst twin} $swaps {
+    $inst swapMaster $twin
+  }
+  puts [format "  hold round %d: %d paths under %.0f ps, %d cells slowed, %d kept for setup" $round $path_count \
+    $hold_margin [dict size $swaps] $kept]
+  incr slowed_cells [dict size $swaps]
+  if {![dict size $swaps]} {
+    break
+  }
+}
+puts "Slowed $slowed_cells cells of short paths by one threshold voltage"
 report_slack "Final"
 
 # Fill every row
