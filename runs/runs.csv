@@ -68,3 +68,7 @@ grt_a_8,dbd5a7a,global route,0.2,0.0,-2.1,0,,,,"rebuild of revision A from cts_a
 grt_b_5,dbd5a7a,global route,0.1,0.0,-5.7,0,,,,"revision B again from its tree of this build at the 5 ps margin, in build/: 971 hold buffers, second routes 920,703 um, 27.3% usage, no overflow; every figure equal to grt_b_4 (built outside build/)"
 route_a_8,dbd5a7a,detailed route,-3.4,-5.2,-16.6,0,0,15396.2,105958,"route.tcl on grt_a_8: 0 markers after 76 minutes of passes, 17.0 GB; extracted: clk insertion 304.7 to 360.8 ps, skew 56.1 ps, port registers 27.3 ps; hold -12.1 ps (SS), -16.6 ps (FF) for the ECO; 9,579 cells fewer than route_a_7"
 route_b_5,dbd5a7a,detailed route,-32.1,-84.9,-8.3,0,0,15335.6,105249,"route.tcl on grt_b_5 in build/, beside route_a_8 at 7 threads each: 0 markers; every figure equal to route_b_4"
+eco_a_6,4ad839c,eco,-34.8,-93.6,-1.8,,0,15645.5,109317,"eco.tcl of 4ad839c on route_a_8 by make signoff: 47 rail crossings fed, 16 M6 feed straps over the check-bit macros, 11 slew nets repaired (18 buffers), 3,337 hold buffers, 3,357 cells changed; 108,238 nets routed again, 0 markers; 20 pins over slew on the extracted wires, slew round put 4 buffers on 3 nets and left the 20 (net5493, 88 pins behind a BUFx10 SLVT from placement); setup -34.8 ps at pc1's skid clock gate enables; clk insertion 302.0 to 354.9 ps, skew 53.0 ps, port registers 24.9 ps"
+eco_b_6,4ad839c,eco,-40.4,-269.3,3.6,,0,15530.6,107866,"eco.tcl of 4ad839c on route_b_5 by make signoff, beside eco_a_6: 45 rail crossings fed, 16 M6 feed straps, 18 slew nets repaired (21 buffers), 2,589 hold buffers; 0 markers; slew round on 20 pins over the limit (scan enable pins of pc1 at SS): 7 cells changed, 12 nets routed again, 0 markers, 0 pins left over; clk insertion 288.8 to 363.6 ps, skew 74.8 ps, port registers 39.0 ps"
+final_a_6,bc077b0,final,5.6,0.0,-1.8,,,,,"finish.tcl of bc077b0 on eco_a_6: 8 skid clock gates and 29 cells of 4 late paths to SLVT, 1 slew driver swapped, no cell slowed for hold (6 paths under 2 ps, none with a swappable cell); a new session on the written database and the ECO's SPEF reads setup +5.6 ps (SS), hold -0.7 ps (SS) and -1.8 ps (FF), and 10 pins at SS (up to 324.5 ps) and 19 at FF (up to 340.3 ps) over the slew limit, all C pins on net5493; the stage's own last report read -693.0 ps of setup, which the new session does not repeat (not traced)"
+final_b_3,bc077b0,final,5.6,0.0,0.2,,,,,"finish.tcl of bc077b0 on eco_b_6: 10 skid clock gates and 59 cells of 14 late paths to SLVT, no slew driver needed; 0 pins over the slew limit; setup +5.6 ps (SS), hold +7.4 ps (SS) and +0.2 ps (FF) in the stage's report"

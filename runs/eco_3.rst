@@ -1,0 +1,94 @@
+ECO of both revisions, third round, and the rebuild from global route
+=====================================================================
+
+Both revisions were built again in ``build/`` from their trees of this build (``cts_a_7``, ``cts_b_7``) with
+the committed global route stage, whose hold margin is now 5 ps for both (``grt_a_8``, ``grt_b_5``,
+``route_a_8``, ``route_b_5``), and then went through the ECO stage of commit 4ad839c by ``make signoff``. Its
+two changes answer the two misses of revision A's last sign-off run (``signoff_a_3``, ``runs/signoff_3.rst``).
+
+Global and detailed routes
+--------------------------
+
+Flow figures at SS for setup and at SS and FF for hold, on placement estimates at global route and on the
+extracted wires after detailed routing, from each stage's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold buffers at global route
+     - Second global routes
+     - Setup (SS)
+     - Hold (SS / FF)
+     - Routed: clk insertion, skew, port registers
+     - Markers
+   * - ``grt_a_8`` / ``route_a_8``
+     - 226 (9,808 at 15 ps in ``grt_a_7``)
+     - 900,757 um, 25.1% usage, no overflow
+     - +0.2 ps repaired; -3.4 ps routed
+     - +6.5 / -2.1 ps; -12.1 / -16.6 ps routed
+     - 304.7 to 360.8 ps, 56.1 ps, 27.3 ps
+     - 0
+   * - ``grt_b_5`` / ``route_b_5``
+     - 971
+     - 920,703 um, 27.3% usage, no overflow
+     - +0.1 ps repaired; -32.1 ps routed
+     - +2.3 / -5.7 ps; +2.2 / -8.3 ps routed
+     - 300.8 to 373.8 ps, 73.0 ps, 36.0 ps
+     - 0
+
+Revision B's global and detailed routes in ``build/`` repeat ``grt_b_4`` and ``route_b_4`` (built outside
+``build/`` with the same scripts) figure for figure, at 7 threads each. Revision A's detailed routing took 76
+minutes of passes and 17.0 GB.
+
+The check-bit macros' supply drop
+---------------------------------
+
+Read in ``signoff_a_3``'s VSS voltages (``ir/VSS.voltage.csv`` of that run): the worst node is pc0's
+``u_raw_check_low`` macro at 24.3 mV, its neighbour ``u_raw_check_high`` reads 17.0 mV, the return buffer
+SRAMs 10.0 to 13.7 mV, and the cells 10 um east of the check-bit macros 9.8 mV. The
+drop is therefore local to the macro's feed. Its geometry, read from the final database: the macro
+(``fakeram7_64x28``) is 14.6 by 6.0 um, with eight M4 pins of each net; the macro grid puts seven M5 straps of
+each net over it; the core grid's M6 straps, a pair every 5.4 um, leave one strap of each net over a 6 um
+macro; one VDD and two VSS M7 straps cross it. The macro's whole current therefore reaches M7 through one
+0.288 um M6 strap and two or three V6 arrays.
+
+The ECO now adds, over each ``fakeram7_64x28``, an M6 strap of each net 1.8 um and 3.6 um from the core grid's
+(four straps a macro, 16 in all), with V5 arrays to the macro grid's M5 straps and V6 arrays to the M7 straps
+of its net, from the via definitions of the grid.
+
+``flow/probes/macro_feed_drop.tcl`` gave an estimate of the gain before the run. It runs OpenROAD's own drop
+analysis on a final database with the macros' powers of the limits and no other load, and feeds each rail
+at the points of ``signoff/power_sources_a.toml``. Its absolute figures are not calibrated against
+sign-off's (its south rows read up to 0.78 V, which was not traced), so only differences were read from it.
+On ``final_a_5``, the VSS drop between pc0's ``u_raw_check_low`` macro and the cells at (19.3, 67.5) um fell
+from 162 mV to 94 mV with the straps, by 42%. Scaled to sign-off's 14.5 mV for that difference, that would be
+about 18 mV (2.6%) at the macro. The sign-off run below measures the real figure.
+
+The slew that the ECO's own repairs leave
+-----------------------------------------
+
+``signoff_a_3`` found ten C pins of ``net32888`` (69 pins, behind ``wire32905``, a BUFx16f that the ECO's
+``repair_design`` inserted) at up to 325.1 ps against 320 ps at FF. Read in a probe on that layout
+(``5_2_eco.odb`` with its own SPEF): the routed net carries 30.6 fF of wire and 25.8 fF of pins; OpenROAD's
+placement estimate gives it 27.3 fF of wire. The ECO times the nets that its repairs make without wires,
+since the routed stage's SPEF has none for them, so it saw the pins alone.
+
+Two ways to give the new nets an estimate failed in probes on this OpenROAD: ``est::estimate_parasitic_net``
+on one net after ``read_spef`` stops the program (signal 11 in ``computeAverageCutResistance``), and
+``read_spef`` after ``estimate_parasitics -placement`` left the estimate in place (the net still read 27.3 fF).
+The ECO therefore now counts the pins over the slew or capacitance limit at both corners on its own extracted
+wires once it has routed. Where there are any, ``repair_design`` with the same 10% margins runs on those wires,
+the new and resized cells are legalized with every other cell locked, only the nets of the changed cells lose
+their wires, and the detailed router runs once more.
+
+The clock insertion delay
+-------------------------
+
+``flow/probes/late_branch_swap.tcl`` looked for a cheap way under the plan's 350 ps on ``final_a_5``. 4,753 of
+the 18,387 register clock pins arrive after 345 ps at SS. The 707 clock cells on their paths are 557 BUFx8 and
+103 BUFx12f that are already SLVT, 24 BUFx4 (LVT), 22 ICGx1 (RVT) and one ICGx4 (SLVT). Swapping the 46 that are
+not SLVT for their SLVT twins (a first version of the probe) took the latest arrival from 364.5 to 354.2 ps and
+hold from +12.9 to +1.7 ps at SS and from +3.1 to +1.8 ps at FF; the committed version also upsizes them (ICGx4,
+BUFx8) and reads 354.3 ps with hold at -0.3 and -0.8 ps. Neither meets 350 ps, and both spend the hold margin,
+so neither went into the ECO. The delay lies in the tree's depth and wires.
