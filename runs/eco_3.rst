@@ -92,3 +92,52 @@ not SLVT for their SLVT twins (a first version of the probe) took the latest arr
 hold from +12.9 to +1.7 ps at SS and from +3.1 to +1.8 ps at FF; the committed version also upsizes them (ICGx4,
 BUFx8) and reads 354.3 ps with hold at -0.3 and -0.8 ps. Neither meets 350 ps, and both spend the hold margin,
 so neither went into the ECO. The delay lies in the tree's depth and wires.
+
+ECO and final stage
+-------------------
+
+``make signoff`` ran both ECOs side by side at 7 threads each (about 20 GB each, 2 h 10 min), then both final
+stages. Figures are the flow's, at SS for setup and at SS and FF for hold, on each stage's extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold buffers
+     - After routing: setup (SS), hold (FF)
+     - Pins over slew: before the slew round, after
+     - clk insertion, skew, port registers
+     - Final stage
+   * - ``eco_a_6`` / ``final_a_6``
+     - 3,337
+     - -34.8 ps, -1.8 ps
+     - 20, 20 (4 buffers on 3 other nets)
+     - 302.0 to 354.9 ps, 53.0 ps, 24.9 ps
+     - 8 skid clock gates and 29 path cells to SLVT: setup +5.6 ps, hold -0.7 ps (SS) and -1.8 ps (FF),
+       10 pins at SS and 19 at FF over the slew limit
+   * - ``eco_b_6`` / ``final_b_3``
+     - 2,589
+     - -40.4 ps, +3.6 ps
+     - 20, 0 (7 cells changed, 12 nets routed again, 0 markers)
+     - 288.8 to 363.6 ps, 74.8 ps, 39.0 ps
+     - 10 skid clock gates and 59 path cells to SLVT: setup +5.6 ps, hold +7.4 ps (SS) and +0.2 ps (FF), no
+       pin over the slew limit
+
+Revision A's final figures come from a new session on the written database with the ECO's SPEF
+(``/var/cache`` probe of the final stage's reports, not committed): the stage's own last report read -693.0 ps
+of setup at SS and -427.8 ps at FF after its slew driver swap, which the new session does not repeat. The cause
+was not traced; revision B's stage, which swapped no slew driver, reported the same figures as a new session
+would.
+
+Revision A's slew round did not help. The pins over the limit are all C pins of OA211x2 cells on
+``net5493``: 88 pins behind ``place5493``, a BUFx10 SLVT from the placement stage's repair, with 29.8 fF of
+routed wire and 32 to 39 fF of pins. They read up to 324.5 ps at SS and 340.3 ps at FF. ``repair_design``
+found three other nets in the slew round (RSZ-0034) and left this one, whose driver's own output slew is under
+the limit while the far pins are not. The net needs to be split by its loads, which the ECO does not yet do.
+
+Revision A's hold at FF (-1.8 ps, ``5_2_eco_hold_paths.rpt``) lies on paths from pc1's ``write_word``
+registers into the ``wdata_in`` pins of its return buffer SRAM ``g_entry[3]``, whose view asks 50 ps of hold.
+The data path ends in an RVT hold buffer (``hold23915``, BUFx2); the SRAM's clock comes 244.4 ps after the edge
+through three BUFx4 LVT delay cells that the tree stage put in front of ``clock_sram_1``, against 201.5 ps at
+the launching register. The final stage's hold swap found no cell on the six paths under 2 ps that it could
+slow, since it leaves registers, clock cells and RVT cells alone.

@@ -72,3 +72,5 @@ eco_a_6,4ad839c,eco,-34.8,-93.6,-1.8,,0,15645.5,109317,"eco.tcl of 4ad839c on ro
 eco_b_6,4ad839c,eco,-40.4,-269.3,3.6,,0,15530.6,107866,"eco.tcl of 4ad839c on route_b_5 by make signoff, beside eco_a_6: 45 rail crossings fed, 16 M6 feed straps, 18 slew nets repaired (21 buffers), 2,589 hold buffers; 0 markers; slew round on 20 pins over the limit (scan enable pins of pc1 at SS): 7 cells changed, 12 nets routed again, 0 markers, 0 pins left over; clk insertion 288.8 to 363.6 ps, skew 74.8 ps, port registers 39.0 ps"
 final_a_6,bc077b0,final,5.6,0.0,-1.8,,,,,"finish.tcl of bc077b0 on eco_a_6: 8 skid clock gates and 29 cells of 4 late paths to SLVT, 1 slew driver swapped, no cell slowed for hold (6 paths under 2 ps, none with a swappable cell); a new session on the written database and the ECO's SPEF reads setup +5.6 ps (SS), hold -0.7 ps (SS) and -1.8 ps (FF), and 10 pins at SS (up to 324.5 ps) and 19 at FF (up to 340.3 ps) over the slew limit, all C pins on net5493; the stage's own last report read -693.0 ps of setup, which the new session does not repeat (not traced)"
 final_b_3,bc077b0,final,5.6,0.0,0.2,,,,,"finish.tcl of bc077b0 on eco_b_6: 10 skid clock gates and 59 cells of 14 late paths to SLVT, no slew driver needed; 0 pins over the slew limit; setup +5.6 ps (SS), hold +7.4 ps (SS) and +0.2 ps (FF) in the stage's report"
+signoff_a_4,bc077b0,signoff,5.6,,-1.8,,,15645.0,,"make signoff on final_a_6 at 7 jobs beside signoff_b_2, 74 minutes: SIGNOFF FAIL, 22 passed; ir passes (2.71%, 19.0 mV, after the M6 feed straps), clocks pass; failed: slack (hold -1.8 ps FF, -0.65 ps SS), electrical (19 pins up to 340.3 ps at FF on net5493), lvs (20 M2 shapes missing from the GDS), drc (24,683 V1.M2.EN.2 and 2,300 corner-spacing markers in 84 of 420 windows), routing (20,201 M2 minimum-area shapes and others); the ECO's database lacks the router's M2 patches; power 173.6 mW, wire 723,090 um (runs/signoff_4.rst)"
+signoff_b_2,bc077b0,signoff,5.6,,0.2,,,15531.0,,"make signoff on final_b_3 at 7 jobs, 75 minutes: SIGNOFF FAIL, 21 passed; slack, electrical and clocks pass (their rows of signoff_b_1 are stale); ir open (VSS 3.07%, 21.5 mV); lvs (264 M2 shapes missing), drc (24,971 V1.M2.EN.2 and 2,300 corner-spacing markers in 81 of 405 windows) and routing fail as in signoff_a_4; power 173.8 mW, wire 739,940 um (runs/signoff_4.rst)"

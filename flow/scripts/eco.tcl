@@ -498,73 +498,19 @@ proc electrical_violations {} {
 
 set violations [route_detail $results]
 puts "ECO routed: $violations violations"
-extract_and_read $results $platform
-report_slack "After ECO routing"
 
-# Repair the slew and capacitance that the extracted wires show
-# The repair above times the nets that it makes without wires, since the routed stage's SPEF has none for them:
-# revision A's ECO made a 69-pin net behind one BUFx16f that read 325 ps of slew at FF once routed, against
-# the 320 ps limit (signoff_a_3). A probe on that layout read 30.6 fF of routed wire on it. Where the extracted
-# wires show a pin over a limit, repair_design runs again on them, the new and resized cells are legalized
-# with every other cell locked, and only the nets of changed cells lose their wires and are routed again.
-set electrical [electrical_violations]
-puts "ECO: $electrical pins over the slew or capacitance limit on the extracted wires"
-if {$electrical > 0} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  }
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus [lindex [dict get $before $name] 2]
-    }
-  }
-  check_placement
-  set changed_nets {}
-  set changed_cells 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [lrange [dict get $before $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed_nets $net 1
-      }
-    }
-  }
-  foreach net [dict keys $changed_nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO slew round: $changed_cells cells new, moved or resized, [dict size $changed_nets] nets to route again"
-  global_route -end_incremental -congestion_report_file $results/5_2_eco_congestion_2.rpt
-  if {$changed_cells > 0} {
-    set violations [route_detail $results]
-    puts "ECO slew round routed: $violations violations"
-    extract_and_read $results $platform
-  }
-  puts "ECO: [electrical_violations] pins over the slew or capacitance limit after the slew round"
-}
-
-# Save the database, its parasitics written above
+# Save the database before extraction
+# Extraction in this session drops the router's patches from the wires (see the SPEF copy above), so the
+# database is written first. A slew round in this session, tried in eco_a_6 and eco_b_6, extracted, repaired,
+# routed again and only then wrote the database, and that database lacked the router's M2 patches: sign-off
+# found 24,683 (A) and 24,971 (B) markers of V1's enclosure by M2, and 20 (A) and 264 (B) M2 shapes that KLayout
+# joined away from the GDS where the second routing had run (runs/signoff_4.rst). Whether the extraction or the
+# second routing dropped the patches was not isolated. The round is to come back as a stage of its own that
+# reads this database.
 write_db $results/5_2_eco.odb
 puts "Wrote $results/5_2_eco.odb"
+extract_and_read $results $platform
+puts "ECO: [electrical_violations] pins over the slew or capacitance limit on the extracted wires"
 
 # Report the result on the extracted wires
 report_slack "After ECO"

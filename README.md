@@ -11,41 +11,32 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ![Revision B routed](doc/images/routed_b.png)
 
-Revision A above (`final_a_5`) and revision B below (`final_b_2`, with the 5 ps hold margin), both of this
-build: the final
-stage's pictures without the grid and the fillers, reduced to 64 colours as `make images` does.
+Revision A above (`final_a_6`) and revision B below (`final_b_3`), both of this build: the final stage's
+pictures without the grid and the fillers, reduced to 64 colours as `make images` does.
 
 ## Status
 
-The design is not signed off. The figures below come from a build of both revisions from a clean checkout
-(`runs/rebuild_3.rst`), which synthesized, placed, clocked and routed them again with the scripts of commit
-8f070ce; revision A went on through the ECO, the final stage of commit 7d6a120, its views and a whole
-sign-off run (`signoff_a_3`, `runs/signoff_3.rst`).
+The design is not signed off. The figures below come from one build of both revisions (scripts of commit
+bc077b0 for the stages that ran). Synthesis, floorplans, placement and the trees are those of the clean
+rebuild in `runs/rebuild_3.rst`; both revisions were then routed again from global route with the 5 ps hold
+margin (`grt_a_8`, `route_a_8`, `grt_b_5`, `route_b_5`), and `make signoff` rebuilt the ECO, the final stage and
+the views of both and signed both levels off (`signoff_a_4`, `signoff_b_2`, `runs/eco_3.rst`,
+`runs/signoff_4.rst`).
 
-Revision A's sign-off run on its final layout (`signoff_a_3`, on `final_a_5`) reads SIGNOFF OPEN: 26 checks
-pass and the two that fail are listed in `signoff/pending` with their figures. It meets setup and hold in both
-modes at SS, TT and FF (setup +5.7 ps, hold +3.1 ps at the worst corners), has no DRC marker in the windows
-checked and passes the clocks, equivalence and gate-level checks. It misses slew on 10 pins of one 69-pin
-net at FF (up to 325.1 ps against 320 ps), which the ECO's slew repair made while the new net had no wires in
-its timing, and a VSS drop of 3.48% at the check-bit macro by the west edge. The final stage's SLVT driver
-swap cleared the six scan enable pins over the limit at SS in the run before (`signoff_a_2`). Revision A's
-clock insertion delay (own check) is 364.5 ps against 350 ps.
+Both sign-off runs read SIGNOFF FAIL. Each failing item stands in `signoff/pending` with its figure.
 
-Revision B's rebuild stopped in its ECO: the kernel killed it for memory when revision A's sign-off run and a
-second routing of revision B ran beside it (`eco_b_4`), so revision B has no final database from `make` in
-this build; its final layout with the 5 ps margin below was built by the same scripts outside `build/`.
-Its last sign-off run (`signoff_b_1` on `final_b_1`, `runs/signoff_2.rst`) was made in the lost build folder. The rebuild found the cause of its clock tree misses: the global route stage's hold repair with
-a 15 ps margin on placement estimates put 10,661 buffers into revision B's narrower core, and the second global
-routing detoured the return buffers' clock nets around them. With a 5 ps margin the stage puts in 971 buffers,
-the second routes are 8% shorter, and setup and hold at global route match revision A's (`grt_b_4`,
-`runs/rebuild_3.rst`). Routed in detail from that global route (`route_b_4`), revision B's tree passes skew
-(73.0 ps) and the port-register bar (36.0 ps) and misses insertion by 23.8 ps, with setup -32.1 ps and hold
--8.3 ps for the ECO, against 141.4 ps, 73.2 ps, -70.9 ps and -67.9 ps with 15 ps. The global route stage now
-uses 5 ps for both revisions; revision A's layout above was built with 15 ps. Revision B's ECO on those
-routes (`eco_b_5`) met hold and kept skew 74.7 ps and port registers 39.0 ps, with setup -40.4 ps on the
-skid clock gate enables of pc0 and insertion 363.5 ps. Its final stage (`final_b_2`) swapped those clock
-gates to SLVT and wrote the GDS; the flow then reads setup +5.6 ps, hold +0.3 ps and no slew over the limit.
-This layout was built outside `build/` and has had no views, own checks or sign-off run.
+- The ECO's new slew round broke the layout of both revisions: it wrote its database after an extraction and
+  a second routing, and that database lacks the router's M2 patches. Sign-off's `drc` then finds about 25,000
+  V1 enclosure markers and 2,300 corner-spacing markers in the windows it checks, and `lvs` finds M2 shapes of
+  the database missing from the GDS (20 in A, 264 in B). The last build, whose ECO wrote its database straight
+  after routing, had no DRC marker. `flow/scripts/eco.tcl` at the current commit writes it so again and has no
+  slew round; that ECO has not been run yet.
+- The ECO's M6 feed straps over the check-bit macros took revision A's VSS drop under 3% (the `ir` check
+  passes) and revision B's from 3.65% to 3.07%, still 0.07 points over.
+- Revision B now meets setup and hold in every mode and corner, passes `electrical` and `clocks`, and the
+  flow reads its tree within the skew and port targets.
+- Revision A misses hold by 1.8 ps at FF into a return buffer SRAM and by 0.65 ps at SS into a scan input, and
+  slew on one 88-pin net (up to 340.3 ps at FF).
 
 The figures come from the runs named in the last column, recorded in `runs/runs.csv` and a note for each.
 Timing in the flow is at the slow corner for setup and at the slow and fast corners for hold; sign-off times
@@ -53,21 +44,21 @@ every mode and corner.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +5.7 ps (SS), hold +3.1 ps (FF), both modes; sign-off `slack` passes | setup -159.2 ps at SS (88 endpoints), hold -56.2 ps at FF (414 endpoints), shift-mode setup -89.1 ps (missed) | `signoff_a_3`; `signoff_b_1` |
-| Clock insertion delay at most 350 ps at SS | 303.0 to 364.5 ps (missed by 14.5 ps) | 292.3 to 459.5 ps (missed) | `tests/tree_check.tcl` on `final_a_4`, `final_b_1` |
-| Clock skew at most 80 ps | 61.6 ps | 167.1 ps (missed) | as above |
-| Port registers within 45 ps of the mean arrival | 27.1 ps; sign-off `clocks` passes | 62.8 ps at SS, 73.7 ps at FF (missed) | `final_a_4`, `signoff_a_3`; `signoff_b_1` |
-| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 52.4% final | 46.8% at the floorplan, 47.6% placed, 56.0% final | `place_a_8`, `place_b_7`, `tests/tree_check.tcl` on `final_a_4`, `final_b_1` |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | setup +5.6 ps (SS); hold -1.8 ps at FF (2 endpoints) and -0.65 ps at SS (1), both modes (missed) | met: setup +5.6 ps (SS), hold +0.2 ps (FF), both modes; sign-off `slack` passes | `signoff_a_4`; `signoff_b_2` |
+| Clock insertion delay at most 350 ps at SS | 302.0 to 354.9 ps in the flow (missed by 4.9 ps); 364.5 ps by the tree check on the last build | 288.8 to 363.6 ps in the flow (missed) | `eco_a_6`, `eco_b_6`; `tests/tree_check.tcl` on `final_a_4` |
+| Clock skew at most 80 ps | 53.0 ps in the flow | 74.8 ps in the flow | `eco_a_6`, `eco_b_6` |
+| Port registers within 45 ps of the mean arrival | 24.9 ps in the flow; sign-off `clocks` passes | 39.0 ps in the flow; sign-off `clocks` passes | `eco_a_6`, `eco_b_6`; `signoff_a_4`, `signoff_b_2` |
+| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed | 46.8% at the floorplan, 47.6% placed | `place_a_8`, `place_b_7` |
 | Outline about 2:1, revision B 5% narrower | 273.9 x 142.6 um die | 260.1 x 142.6 um die | `place_a_8`, `place_b_7` |
-| SLVT at most 25% of cells | 2.3% of 119,710 cells | 2.4% of 120,332 cells | `tests/tree_check.tcl` on `final_a_4`, `final_b_1` |
-| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,074 after synthesis, 115,797 placed after the ECO | same netlist | `synth_4`; `signoff_a_3` |
+| SLVT at most 25% of cells | 2.4% of cells after the ECO | 2.6% of cells after the ECO | `eco_a_6`, `eco_b_6` |
+| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis, 109,317 placed after the ECO | same netlist; 107,866 after the ECO | `signoff_a_4`; `eco_a_6`, `eco_b_6` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
-| Routing on M1 to M7 with no violation | 0 router markers; sign-off `routing` passes | 0 router markers | `eco_a_5`, `signoff_a_3`; `signoff_b_1` |
-| Slew within Liberty's 320 ps | 10 pins of one net over at FF, up to 325.1 ps (missed) | 102 pins over, up to 731 ps (missed) | `signoff_a_3`; `signoff_b_1` |
-| Static IR drop within 3% per rail at TT | VDD within 3%; VSS 3.48% (24.3 mV) at a west-edge macro (missed) | VDD 3.50%, VSS 3.65% at an east-edge macro (missed) | `signoff_a_3`; `signoff_b_1` |
-| DRC and LVS | no DRC marker in 84 of 420 windows; LVS passes | DRC and LVS pass | `signoff_a_3`; `signoff_b_1` |
-| Power at TT | 174.8 mW | 176.9 mW | `signoff_a_3`; `signoff_b_1` |
+| Routing on M1 to M7 with no violation | 0 router markers; sign-off `routing` fails on the database without the router's patches (missed) | as A (missed) | `eco_a_6`, `signoff_a_4`; `eco_b_6`, `signoff_b_2` |
+| Slew within Liberty's 320 ps | 19 pins of one net over at FF, up to 340.3 ps (missed) | met; sign-off `electrical` passes | `signoff_a_4`; `signoff_b_2` |
+| Static IR drop within 3% per rail at TT | met: worst 2.71% (19.0 mV) | VDD within 3%; VSS 3.07% (21.5 mV) at the east-edge check-bit macro (missed) | `signoff_a_4`; `signoff_b_2` |
+| DRC and LVS | about 27,000 DRC markers in 84 of 420 windows; 20 M2 shapes missing from the GDS (missed) | about 27,000 markers in 81 of 405 windows; 264 M2 shapes missing (missed) | `signoff_a_4`; `signoff_b_2` |
+| Power at TT | 173.6 mW | 173.8 mW | `signoff_a_4`; `signoff_b_2` |
 | North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_5` and `place_b_7` |
 
 What is closed:
@@ -75,41 +66,40 @@ What is closed:
 - The RTL at full size with all 16 macros, the reference model, the 12-run self-checking testbench and the
   Murphi models of the retry protocol. `signoff run --only lock,design,bench,coverage,mutants,size` passes
   (lines 100%, branches 97.7%).
-- Synthesis (87,074 cells), both floorplans and placements, scan in 16 chains, both clock trees and routes,
-  each with no router marker; revision A's ECO, fill, GDS and hand-off views.
-- Revision A's timing in every mode and corner, its DRC, LVS, routing, clocks, power, equivalence, gate-level
-  simulation and the other logic checks (`signoff_a_3`).
+- Synthesis (87,058 cells), both floorplans and placements, scan in 16 chains, both clock trees and routes,
+  each with no router marker; the ECO, fill, GDS and hand-off views of both revisions.
+- In both sign-off runs: size, structure, design, placement, bench, crossings, coverage, equivalence, grid,
+  power, gate-level simulation, corners, parasitics, macros, RTL and mutants. Revision A passes `ir` and
+  `clocks`; revision B passes `slack`, `electrical` and `clocks`.
+- `make signoff` has run as one command (on routes that `make route-a route-b` had built just before),
+  through the ECO, the final stage, the views, both sign-off runs and `make checks`.
 - The own checks: four-state reset, pin comparison between the revisions, scan shift through every chain, the
   floorplan check of each revision and the tree check of a finished revision. Each has been seen to fail on a
-  bad input (`runs/checks_2.rst`, `runs/checks_3.rst`). On this build all pass on revision A but its clock
-  insertion delay; the scan shift check needed models of the fillers and of every clock gate drive for a
-  final database (`runs/checks_4.rst`).
+  bad input (`runs/checks_2.rst`, `runs/checks_3.rst`, `runs/checks_4.rst`).
 - RTL freeze, and coverage in CI.
 
 What is open (each sign-off miss and own-check miss stands in `signoff/pending` with its figure):
 
-- Revision A: slew on one 69-pin net at FF (`electrical`), which needs the ECO to time its repairs' new nets
-  on wires, and the VSS drop at the west-edge check-bit macro (`ir`), whose feed has not been traced. Revision
-  B's last run missed both rails at pc1's check-bit macro on its east edge, the same macro of the other channel.
-- Revision A's clock insertion delay (own check). The tree builder keeps every gated branch level with the
-  deepest (`runs/cts_2.rst`).
-- Revision B: its layout with the 5 ps margin (`final_b_2`) is to be built again in `build/` from the
-  committed scripts and signed off. Its last
-  sign-off run (`signoff_b_1`) missed setup, hold and the scan-mode reset bypass (`slack`), slew on 102 pins
-  (`electrical`), the port registers' spread (`clocks`), VDD and VSS drop at the east-edge macro (`ir`) and its
-  tree (`tests/tree_check.tcl`).
-- The ECO judges its slew repairs on the routed stage's SPEF, in which the nets that it makes have no wires;
-  its repairs then route every net again.
-- Revision A with the 5 ps margin at global route, which would drop most of the 9,800 hold buffers that the
-  15 ps margin put in; it has to be built and closed again from its global route. The tree stage's 13,400
-  (A) and 12,000 (B) hold buffers stay: most of its misses are scan inputs wired straight to the neighbour
-  flop's output on the same leaf (`runs/rebuild_3.rst`).
+- Both revisions' layout: the ECO's database of this build lacks the router's M2 patches, which fails
+  `drc`, `lvs` and `routing` (`runs/signoff_4.rst`). `flow/scripts/eco.tcl` now writes the database before
+  extraction again and has no slew round, as it did in the build whose `drc` passed; both ECOs have to be run
+  again with it.
+- The slew round on extracted wires has to come back as a stage of its own that reads the ECO's database.
+  Without it the ECO leaves revision B's 20 scan enable pins at SS (up to 327 ps) to the final stage's driver
+  swap, which cleared them in the flow's timing of `final_b_2`; revision A's 88-pin `net5493` needs splitting
+  by its loads, which `repair_design` did not do.
+- Revision A's hold: -1.8 ps at FF into pc1's return buffer SRAM `g_entry[3]`, whose clock comes through three
+  LVT delay cells of the tree stage, and -0.65 ps at SS into a scan input (`runs/eco_3.rst`).
+- Revision B's VSS drop at the east-edge check-bit macro, 3.07%.
+- The clock insertion delay of both revisions (own check): 354.9 ps (A) and 363.6 ps (B) in the flow.
+  Faster cells on the late branches reach 354 ps at best (`flow/probes/late_branch_swap.tcl`); the tree
+  builder keeps every gated branch level with the deepest (`runs/cts_2.rst`).
+- The final stage's own last timing report on revision A read -693.0 ps of setup after its slew driver swap,
+  which a new session on the written database does not repeat; not traced (`runs/eco_3.rst`).
 - Two fixes live in the ECO stage but not yet in the stages that cause them: the placement stage still names
   the scan enable nets like their buffers (the ECO renames them before it reads the SPEF), and pdngen still stops
-  the straps short of the first rail past a macro halo (the ECO feeds those rails).
-- `make signoff` has not been run end to end in one command. This build ran its steps as `make final-a
-  final-b`, `make views-a`, `signoff run` and `make checks`; its first sign-off run lacked the netlist copy that
-  `make signoff` makes first, and three checks erred in that run (`signoff_a_2`).
+  the straps short of the first rail past a macro halo and gives a check-bit macro one M6 strap of each net
+  (the ECO feeds those rails and adds the macro straps).
 - One mutant survives the bench: bit 28 of a saturating 32-bit counter stuck at 0. No run of bench length
   reaches 2^28 events, and the counters cannot be preset through the register port. Both bars pass.
 - No bench run tests the scheduler's rule on writes to an address with a read outstanding, because the block
