@@ -66,3 +66,33 @@ no slew round; the round has to come back as a stage of its own that reads the E
 Revision A's slew round did not reach its net (``net5493``, ``runs/eco_3.rst``), and revision A's hold misses
 (-1.8 ps into pc1's return buffer SRAM, -0.65 ps into a skid pointer's scan input) come from the ECO's
 routing after its hold repair.
+
+Own checks
+----------
+
+``make checks`` ran last inside ``make signoff``, on the final databases ``final_a_6`` and ``final_b_3``, and
+exited 1 for the two insertion misses below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - ``tests/reset_xcheck.sh`` (four-state reset)
+     - passes: 21 control outputs known in 189 samples up to 245 ns
+     - same RTL
+   * - ``tests/pin_compare.tcl``
+     - 1,054 north, 1,157 south and 89 west pins and ``clk`` unmoved; 79 east pins moved, as planned
+     -
+   * - ``tests/scan_shift.sh`` on the final database; ``tests/scan_shift_fault.sh``
+     - passes on all 16 chains; the faulty copy fails on chain 0, as it should
+     - not run on revision B (the rule runs it on revision A only)
+   * - ``tests/floorplan_check.tcl``
+     - passes
+     - passes
+   * - ``tests/tree_check.tcl``
+     - clk insertion 355.2 ps (FAIL, at most 350 ps), skew 58.7 ps, port registers within 27.1 ps of the mean,
+       SLVT 2.4% of 113,230 cells, utilization 50.8% (final)
+     - clk insertion 363.7 ps (FAIL), skew 74.9 ps, port registers within 31.3 ps, SLVT 2.6% of 111,279 cells,
+       utilization 53.7% (final)

@@ -45,12 +45,12 @@ every mode and corner.
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
 | Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | setup +5.6 ps (SS); hold -1.8 ps at FF (2 endpoints) and -0.65 ps at SS (1), both modes (missed) | met: setup +5.6 ps (SS), hold +0.2 ps (FF), both modes; sign-off `slack` passes | `signoff_a_4`; `signoff_b_2` |
-| Clock insertion delay at most 350 ps at SS | 302.0 to 354.9 ps in the flow (missed by 4.9 ps); 364.5 ps by the tree check on the last build | 288.8 to 363.6 ps in the flow (missed) | `eco_a_6`, `eco_b_6`; `tests/tree_check.tcl` on `final_a_4` |
-| Clock skew at most 80 ps | 53.0 ps in the flow | 74.8 ps in the flow | `eco_a_6`, `eco_b_6` |
-| Port registers within 45 ps of the mean arrival | 24.9 ps in the flow; sign-off `clocks` passes | 39.0 ps in the flow; sign-off `clocks` passes | `eco_a_6`, `eco_b_6`; `signoff_a_4`, `signoff_b_2` |
-| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed | 46.8% at the floorplan, 47.6% placed | `place_a_8`, `place_b_7` |
+| Clock insertion delay at most 350 ps at SS | 296.6 to 355.2 ps (missed by 5.2 ps) | 288.8 to 363.7 ps (missed by 13.7 ps) | `tests/tree_check.tcl` on `final_a_6`, `final_b_3` |
+| Clock skew at most 80 ps | 58.7 ps | 74.9 ps | as above |
+| Port registers within 45 ps of the mean arrival | 27.1 ps; sign-off `clocks` passes | 31.3 ps; sign-off `clocks` passes | as above; `signoff_a_4`, `signoff_b_2` |
+| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.8% final | 46.8% at the floorplan, 47.6% placed, 53.7% final | `place_a_8`, `place_b_7`, `tests/tree_check.tcl` on `final_a_6`, `final_b_3` |
 | Outline about 2:1, revision B 5% narrower | 273.9 x 142.6 um die | 260.1 x 142.6 um die | `place_a_8`, `place_b_7` |
-| SLVT at most 25% of cells | 2.4% of cells after the ECO | 2.6% of cells after the ECO | `eco_a_6`, `eco_b_6` |
+| SLVT at most 25% of cells | 2.4% of 113,230 cells | 2.6% of 111,279 cells | `tests/tree_check.tcl` on `final_a_6`, `final_b_3` |
 | Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis, 109,317 placed after the ECO | same netlist; 107,866 after the ECO | `signoff_a_4`; `eco_a_6`, `eco_b_6` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
@@ -59,7 +59,7 @@ every mode and corner.
 | Static IR drop within 3% per rail at TT | met: worst 2.71% (19.0 mV) | VDD within 3%; VSS 3.07% (21.5 mV) at the east-edge check-bit macro (missed) | `signoff_a_4`; `signoff_b_2` |
 | DRC and LVS | about 27,000 DRC markers in 84 of 420 windows; 20 M2 shapes missing from the GDS (missed) | about 27,000 markers in 81 of 405 windows; 264 M2 shapes missing (missed) | `signoff_a_4`; `signoff_b_2` |
 | Power at TT | 173.6 mW | 173.8 mW | `signoff_a_4`; `signoff_b_2` |
-| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_5` and `place_b_7` |
+| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_6` and `final_b_3` |
 
 What is closed:
 
@@ -75,7 +75,8 @@ What is closed:
   through the ECO, the final stage, the views, both sign-off runs and `make checks`.
 - The own checks: four-state reset, pin comparison between the revisions, scan shift through every chain, the
   floorplan check of each revision and the tree check of a finished revision. Each has been seen to fail on a
-  bad input (`runs/checks_2.rst`, `runs/checks_3.rst`, `runs/checks_4.rst`).
+  bad input (`runs/checks_2.rst`, `runs/checks_3.rst`, `runs/checks_4.rst`). On this build all pass on both
+  revisions but the clock insertion delay (`runs/signoff_4.rst`).
 - RTL freeze, and coverage in CI.
 
 What is open (each sign-off miss and own-check miss stands in `signoff/pending` with its figure):
@@ -91,7 +92,7 @@ What is open (each sign-off miss and own-check miss stands in `signoff/pending` 
 - Revision A's hold: -1.8 ps at FF into pc1's return buffer SRAM `g_entry[3]`, whose clock comes through three
   LVT delay cells of the tree stage, and -0.65 ps at SS into a scan input (`runs/eco_3.rst`).
 - Revision B's VSS drop at the east-edge check-bit macro, 3.07%.
-- The clock insertion delay of both revisions (own check): 354.9 ps (A) and 363.6 ps (B) in the flow.
+- The clock insertion delay of both revisions (own check): 355.2 ps (A) and 363.7 ps (B).
   Faster cells on the late branches reach 354 ps at best (`flow/probes/late_branch_swap.tcl`); the tree
   builder keeps every gated branch level with the deepest (`runs/cts_2.rst`).
 - The final stage's own last timing report on revision A read -693.0 ps of setup after its slew driver swap,
