@@ -1,7 +1,7 @@
 # Back-end stages
 
 # These rules use the checksum records and level names of flow/physical.mk, which is included first.
-.PHONY: views-a views-b eco-a eco-b cts grt route final cts-a cts-b grt-a grt-b route-a route-b final-a final-b
+.PHONY: views-a views-b eco-a eco-b slew-a slew-b cts grt route final cts-a cts-b grt-a grt-b route-a route-b final-a final-b
 cts: cts-$(REVISION)
 grt: grt-$(REVISION)
 route: route-$(REVISION)
@@ -14,7 +14,7 @@ define run_backend_stage
 	@echo "Revision $(1): $(2)"
 	@$(call openroad_run,$(1)) flow/scripts/$(2).tcl > $(BUILD_DIR)/$(level_$(1))/logs/$(3).log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(level_$(1))/logs/$(3).log; exit 1; }
-	@grep -E "^(Wrote|Tree|Clock|Balancing|Inserted|Swapped|After|Global route|Routed|Renamed|ECO|Every|Trunk)" \
+	@grep -E "^(Wrote|Tree|Clock|Balancing|Inserted|Swapped|After|Global route|Routed|Renamed|ECO|Slew|Every|Trunk)" \
 	  $(BUILD_DIR)/$(level_$(1))/logs/$(3).log || true
 endef
 
@@ -37,8 +37,13 @@ $(BUILD_DIR)/$(level_$(1))/5_2_eco.odb: $(call checksums,$(BUILD_DIR)/$(level_$(
   flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/eco.tcl)
 	$(call run_backend_stage,$(1),eco,5_2_eco)
 
+$(BUILD_DIR)/$(level_$(1))/5_3_slew.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_2_eco.odb \
+  flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/timing.tcl \
+  flow/scripts/eco_slew.tcl)
+	$(call run_backend_stage,$(1),eco_slew,5_3_slew)
+
 $(BUILD_DIR)/$(level_$(1))/6_final.odb $(BUILD_DIR)/$(level_$(1))/6_final.def $(BUILD_DIR)/$(level_$(1))/6_final.gds &: \
-  $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_2_eco.odb flow/revision_$(1).tcl flow/scripts/setup.tcl \
+  $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_3_slew.odb flow/revision_$(1).tcl flow/scripts/setup.tcl \
   flow/scripts/finish.tcl)
 	$(call run_backend_stage,$(1),finish,6_final)
 
@@ -46,6 +51,7 @@ cts-$(1): $(BUILD_DIR)/$(level_$(1))/4_cts.odb
 grt-$(1): $(BUILD_DIR)/$(level_$(1))/5_1_global_route.odb
 route-$(1): $(BUILD_DIR)/$(level_$(1))/5_route.odb
 eco-$(1): $(BUILD_DIR)/$(level_$(1))/5_2_eco.odb
+slew-$(1): $(BUILD_DIR)/$(level_$(1))/5_3_slew.odb
 final-$(1): $(BUILD_DIR)/$(level_$(1))/6_final.gds
 endef
 

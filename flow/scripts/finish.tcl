@@ -1,7 +1,7 @@
 # Fill and GDS
 
 source flow/scripts/setup.tcl
-read_db $results/5_2_eco.odb
+read_db $results/5_3_slew.odb
 set block [ord::get_db_block]
 
 # Swap the clock gates whose enable misses setup to SLVT
@@ -13,7 +13,7 @@ source flow/scripts/timing.tcl
 read_corners
 read_built_constraints
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_2_eco.spef
+  read_spef -corner $corner $results/5_3_slew.spef
 }
 set swapped_gates 0
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \

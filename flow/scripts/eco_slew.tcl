@@ -1,0 +1,129 @@
+# Slew round on the ECO's extracted wires
+# The ECO times the nets that its repairs make without wires, since the routed stage's SPEF has none for them:
+# revision A's ECO made a 69-pin net that read 325 ps of slew at FF once routed, against the 320 ps limit
+# (signoff_a_3). This stage reads the ECO's database and SPEF in a session of its own, counts the pins over
+# Liberty's slew or capacitance limit at both corners, and where there are any runs repair_design on those
+# wires, legalizes the new and resized cells with every other cell locked, and routes every signal net again in
+# its guides. The database is written before extraction, which drops the router's
+# patches from the wires in the session: a slew round inside the ECO that wrote it after extraction left a
+# layout without them (signoff_a_4, runs/signoff_4.rst). With no pin over a limit the ECO's database and SPEF
+# are copied.
+
+source flow/scripts/setup.tcl
+read_db $results/5_2_eco.odb
+set block [ord::get_db_block]
+source flow/scripts/timing.tcl
+read_corners
+read_built_constraints
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_2_eco.spef
+}
+report_slack "ECO"
+
+# Count the pins over Liberty's slew limit and the drivers over their capacitance limit at both corners
+# A line of the reports that is not understood counts as a violation.
+proc electrical_violations {} {
+  set pins {}
+  foreach corner {slow fast} {
+    foreach check {max_slew max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types -$check -violators -corner $corner
+      set report [sta::redirect_string_end]
+      foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+          dict set pins $pin_name 1
+        } elseif {[string match "*VIOLATED*" $line]} {
+          puts "electrical_violations: line of the $check report not parsed, counted as a violation: $line"
+          dict set pins "unparsed $corner $check [dict size $pins]" 1
+        }
+      }
+    }
+  }
+  return [dict size $pins]
+}
+
+set electrical [electrical_violations]
+puts "Slew round: $electrical pins over the slew or capacitance limit on the ECO's extracted wires"
+if {$electrical == 0} {
+  file copy -force $results/5_2_eco.odb $results/5_3_slew.odb
+  file copy -force $results/5_2_eco.spef $results/5_3_slew.spef
+  puts "Slew round: nothing to repair"
+  puts "Wrote $results/5_3_slew.odb"
+  exit
+}
+
+# Repair and legalize only the new and resized cells
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
+check_placement
+
+# Take the wires off every signal net and keep the guides
+# Routing only the nets of the changed cells stopped in a trial of this stage on revision B's ECO of the 5 ps
+# margin (outside build/, 7 cells changed): after 9 minutes the router found a scan enable pin of an untouched
+# flop without an access point (DRT-1231, u_pc0.u_tag_queue.entries[1][7]/SE), as the ECO's neighbour rule
+# did before. Every signal net is therefore routed again in its guides, the changed nets in the guides of the
+# incremental global route, as the ECO does.
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [lrange [dict get $before $name] 0 1] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed_cells
+  }
+}
+set dropped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "Slew round: $changed_cells cells new, moved or resized, $dropped nets to route again"
+global_route -end_incremental -congestion_report_file $results/5_3_slew_congestion.rpt
+
+# Route the changed nets and save the database before extraction
+puts "[clock format [clock seconds] -format %T] Detailed route"
+detailed_route -output_drc $results/5_3_slew_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 30
+set violations 0
+set report [open $results/5_3_slew_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $report
+puts "Slew round routed: $violations violations"
+write_db $results/5_3_slew.odb
+puts "Wrote $results/5_3_slew.odb"
+
+# Time the result on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_3_slew.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_3_slew.spef
+}
+puts "Slew round: [electrical_violations] pins over the slew or capacitance limit after the round"
+report_slack "After the slew round"
+report_tree "After the slew round"
+report_cells "After the slew round"

@@ -85,7 +85,9 @@ What is open (each sign-off miss and own-check miss stands in `signoff/pending` 
   `drc`, `lvs` and `routing` (`runs/signoff_4.rst`). `flow/scripts/eco.tcl` now writes the database before
   extraction again and has no slew round, as it did in the build whose `drc` passed; both ECOs have to be run
   again with it.
-- The slew round on extracted wires has to come back as a stage of its own that reads the ECO's database.
+- The slew round on extracted wires is now a stage of its own (`flow/scripts/eco_slew.tcl`, `5_3_slew.odb`)
+  that reads the ECO's database and routes every signal net again where it repairs; its first trial, which
+  routed only the changed nets, stopped on DRT-1231, and it has not yet run to the end.
   Without it the ECO leaves revision B's 20 scan enable pins at SS (up to 327 ps) to the final stage's driver
   swap, which cleared them in the flow's timing of `final_b_2`; revision A's 88-pin `net5493` needs splitting
   by its loads, which `repair_design` did not do.
@@ -141,7 +143,7 @@ You need these on the machine. `.ci/run` installs `make`, `jq` and GNU `time` an
 
 Each physical stage writes its database to `build/<level>/` and reruns only when the content of one of its
 inputs changed. The stages are `floorplan`, `macros`, `pins`, `pdn`, `taps`, `place` (`flow/physical.mk`)
-and `cts`, `grt`, `route`, `eco`, `finish` and `views` (`flow/backend.mk`), each a script in
+and `cts`, `grt`, `route`, `eco`, `slew`, `finish` and `views` (`flow/backend.mk`), each a script in
 `flow/scripts/`. Give `NUM_CORES=7` to run both revisions side by side.
 
 ## Layout of the repository
