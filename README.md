@@ -29,12 +29,12 @@ Both sign-off runs read SIGNOFF FAIL. Each failing item stands in `signoff/pendi
   a second routing, and that database lacks the router's M2 patches. Sign-off's `drc` then finds about 25,000
   V1 enclosure markers and 2,300 corner-spacing markers in the windows it checks, and `lvs` finds M2 shapes of
   the database missing from the GDS (20 in A, 264 in B). The last build, whose ECO wrote its database straight
-  after routing, had no DRC marker. `flow/scripts/eco.tcl` at the current commit writes it so again and has no
-  slew round; that ECO has not been run yet.
+  after routing, had no DRC marker. `flow/scripts/eco.tcl` at the current commit writes it so again, and the
+  slew round is a stage of its own after it; neither has been run in `build/` yet.
 - The ECO's M6 feed straps over the check-bit macros took revision A's VSS drop under 3% (the `ir` check
   passes) and revision B's from 3.65% to 3.07%, still 0.07 points over.
-- Revision B now meets setup and hold in every mode and corner, passes `electrical` and `clocks`, and the
-  flow reads its tree within the skew and port targets.
+- Revision B now meets setup and hold in every mode and corner and passes `electrical` and `clocks`; the tree
+  check passes its skew and port-register targets and misses insertion (363.7 ps).
 - Revision A misses hold by 1.8 ps at FF into a return buffer SRAM and by 0.65 ps at SS into a scan input, and
   slew on one 88-pin net (up to 340.3 ps at FF).
 
