@@ -141,3 +141,14 @@ The data path ends in an RVT hold buffer (``hold23915``, BUFx2); the SRAM's cloc
 through three BUFx4 LVT delay cells that the tree stage put in front of ``clock_sram_1``, against 201.5 ps at
 the launching register. The final stage's hold swap found no cell on the six paths under 2 ps that it could
 slow, since it leaves registers, clock cells and RVT cells alone.
+
+The slew round as a stage of its own
+------------------------------------
+
+After ``signoff_a_4`` and ``signoff_b_2`` (``runs/signoff_4.rst``) the round left the ECO, which again writes
+its database straight after routing, and became ``flow/scripts/eco_slew.tcl`` (``5_3_slew.odb``), which reads
+the ECO's database and SPEF in a session of its own. A first trial on revision B's ECO of the 5 ps margin
+(``eco_b_5``, outside ``build/``, 14 threads) found the same 20 pins, changed 7 cells and routed only the nets
+of the changed cells: the router stopped after 9 minutes on DRT-1231 at
+``u_pc0.u_tag_queue.entries[1][7]/SE``, a pin of an untouched flop. The stage now routes every signal net
+again in its guides, as the ECO does.
