@@ -152,3 +152,9 @@ the ECO's database and SPEF in a session of its own. A first trial on revision B
 of the changed cells: the router stopped after 9 minutes on DRT-1231 at
 ``u_pc0.u_tag_queue.entries[1][7]/SE``, a pin of an untouched flop. The stage now routes every signal net
 again in its guides, as the ECO does.
+
+Its second trial on the same database (``slew_b_1``, 14 threads) routed every signal net again with 0 markers
+and left no pin over the slew or capacitance limit; setup stayed at -40.1 ps for the final stage's clock gate
+swap, and hold at FF went from +3.6 to +2.7 ps. The final stage on it read setup +6.8 ps, hold +1.5 ps at FF and
+no pin over the slew limit, and its GDS log has no joined path (266 in ``final_b_3``). At (96.3, 28.3) um the
+GDS holds the M2 patch that ``final_b_3`` lacked (read with KLayout). No sign-off run has been made on it.

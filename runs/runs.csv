@@ -74,3 +74,4 @@ final_a_6,bc077b0,final,5.6,0.0,-1.8,,,,,"finish.tcl of bc077b0 on eco_a_6: 8 sk
 final_b_3,bc077b0,final,5.6,0.0,0.2,,,,,"finish.tcl of bc077b0 on eco_b_6: 10 skid clock gates and 59 cells of 14 late paths to SLVT, no slew driver needed; 0 pins over the slew limit; setup +5.6 ps (SS), hold +7.4 ps (SS) and +0.2 ps (FF) in the stage's report"
 signoff_a_4,bc077b0,signoff,5.6,,-1.8,,,15645.0,,"make signoff on final_a_6 at 7 jobs beside signoff_b_2, 74 minutes: SIGNOFF FAIL, 22 passed; ir passes (2.71%, 19.0 mV, after the M6 feed straps), clocks pass; failed: slack (hold -1.8 ps FF, -0.65 ps SS), electrical (19 pins up to 340.3 ps at FF on net5493), lvs (20 M2 shapes missing from the GDS), drc (24,683 V1.M2.EN.2 and 2,300 corner-spacing markers in 84 of 420 windows), routing (20,201 M2 minimum-area shapes and others); the ECO's database lacks the router's M2 patches; power 173.6 mW, wire 723,090 um (runs/signoff_4.rst)"
 signoff_b_2,bc077b0,signoff,5.6,,0.2,,,15531.0,,"make signoff on final_b_3 at 7 jobs, 75 minutes: SIGNOFF FAIL, 21 passed; slack, electrical and clocks pass (their rows of signoff_b_1 are stale); ir open (VSS 3.07%, 21.5 mV); lvs (264 M2 shapes missing), drc (24,971 V1.M2.EN.2 and 2,300 corner-spacing markers in 81 of 405 windows) and routing fail as in signoff_a_4; power 173.8 mW, wire 739,940 um (runs/signoff_4.rst)"
+slew_b_1,6382853,slew,-40.1,-279.1,2.7,,0,15530.6,107866,"eco_slew.tcl of 6382853 on eco_b_5 (revision B's ECO of the 5 ps margin, outside build/, 14 threads): 20 pins over slew (scan enable pins of pc1 at SS), 7 cells changed, every signal net routed again in its guides, 0 markers after about 45 minutes, 0 pins over the limit after; clk insertion 288.3 to 363.9 ps, skew 75.6 ps, port registers 37.2 ps; its final stage (finish.tcl of 6382853): setup +6.8 ps (SS), hold +1.5 ps (FF), 0 pins over slew, and a GDS with no path joined by KLayout and the M2 patch at (96.3, 28.3) um that final_b_3 lacked; no sign-off run"
