@@ -86,8 +86,10 @@ What is open (each sign-off miss and own-check miss stands in `signoff/pending` 
   extraction again and has no slew round, as it did in the build whose `drc` passed; both ECOs have to be run
   again with it.
 - The slew round on extracted wires is now a stage of its own (`flow/scripts/eco_slew.tcl`, `5_3_slew.odb`)
-  that reads the ECO's database and routes every signal net again where it repairs; its first trial, which
-  routed only the changed nets, stopped on DRT-1231, and it has not yet run to the end.
+  that reads the ECO's database and routes every signal net again where it repairs. A first trial that
+  routed only the changed nets stopped on DRT-1231; the second, on revision B's ECO outside `build/`
+  (`slew_b_1`), cleared its 20 pins with 0 markers and gave a GDS with the router's patches. Neither the new
+  ECO nor this stage has run in `build/` or been signed off.
   Without it the ECO leaves revision B's 20 scan enable pins at SS (up to 327 ps) to the final stage's driver
   swap, which cleared them in the flow's timing of `final_b_2`; revision A's 88-pin `net5493` needs splitting
   by its loads, which `repair_design` did not do.
