@@ -64,7 +64,8 @@ checks:
 
 # Rebuild every level from the netlist to GDS and the hand-off views, and sign it off
 # Both revisions are built side by side at seven threads each, and both levels are signed off side by side at
-# seven jobs each, each run in its own folder with its log beside it. SIGNOFF_RECORD=--record renews
+# seven jobs each, each run in its own folder with its log beside it, while the project's own checks run on two
+# threads beside them (their log is build/signoff/checks.log). SIGNOFF_RECORD=--record renews
 # runs/signoff.csv after a change that moves the main figures.
 signoff: synth
 	$(MAKE) -j 2 final-a final-b NUM_CORES=7
@@ -75,9 +76,10 @@ signoff: synth
 	  signoff run signoff/$$level.toml -j 7 $(SIGNOFF_RECORD) --out build/signoff/$$level > build/signoff/$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
+	$(MAKE) checks NUM_CORES=2 > build/signoff/checks.log 2>&1 || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	tail -n 3 build/signoff/penticton_ecc.log build/signoff/penticton_ecc_revb.log; \
-	$(MAKE) checks || status=1; \
+	cat build/signoff/checks.log; \
 	exit $$status
 
 # Copy each finished revision's layout picture into the documentation, reduced to 64 colours

@@ -34,12 +34,13 @@ $(BUILD_DIR)/$(level_$(1))/5_route.odb: $(call checksums,$(BUILD_DIR)/$(level_$(
 	$(call run_backend_stage,$(1),route,5_route)
 
 $(BUILD_DIR)/$(level_$(1))/5_2_eco.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_route.odb \
-  flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/eco.tcl)
+  flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/eco.tcl \
+  flow/scripts/split.tcl)
 	$(call run_backend_stage,$(1),eco,5_2_eco)
 
 $(BUILD_DIR)/$(level_$(1))/5_3_slew.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_2_eco.odb \
   flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/timing.tcl \
-  flow/scripts/eco_slew.tcl)
+  flow/scripts/eco_slew.tcl flow/scripts/split.tcl)
 	$(call run_backend_stage,$(1),eco_slew,5_3_slew)
 
 $(BUILD_DIR)/$(level_$(1))/6_final.odb $(BUILD_DIR)/$(level_$(1))/6_final.def $(BUILD_DIR)/$(level_$(1))/6_final.gds &: \

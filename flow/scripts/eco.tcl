@@ -398,6 +398,15 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
 }
 puts "ECO: $faster_gates clock gates swapped to SLVT for their enable's setup"
 
+# Split the wide nets that come near the slew limit on the routed wires (flow/scripts/split.tcl)
+# The slew stage split net5493 (87 loads) only after this stage had routed every net again and its slew had
+# reached 335.5 ps at SS against Liberty's 320 ps (signoff_a_5, slew_a_2); that stage then routes every net
+# once more, about an hour. Each signal net of at least 32 loads with a load at 280 ps or more on the routed
+# stage's SPEF is split here into groups of at most 24, so that the slew stage finds nothing to do.
+source flow/scripts/split.tcl
+puts "ECO: wide nets at 280 ps of slew or more on the routed wires:"
+puts "ECO: [split_wide_nets [wide_net_pins_near_limit 280 32] 32 24 ECO] driver clones placed"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

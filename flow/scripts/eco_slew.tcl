@@ -64,109 +64,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Split the loads of a wide net over clones of its driver
-# repair_design buffers on the resizer's own wire estimate, not on the SPEF that this stage reads: in this
-# stage it reports no estimated parasitics and falls back on wire-load models (EST-0027). On revision A's ECO
-# (eco_a_7) it left net5493, 87 OA211 C pins behind one BUFx10 with 29.8 fF of routed wire, at up to 342 ps
-# of slew at FF, and routing every net again took the stage's count from 20 pins to 33 (slew_a_1,
-# runs/signoff_5.rst); with placement estimates instead it finds no violation on that net either. Each net
-# with a pin over a limit on the SPEF and at least the minimum loads below, driven by one buffer or inverter,
-# therefore has its loads halved along the longer side of their box until no group holds more than the group
-# size below; the driver keeps the first group and a clone of it, placed at each other group's centre and fed
-# from the driver's input net, drives each of the others. A clone is the same logic, so the path depth stays.
+# Split the loads of a wide net over clones of its driver (flow/scripts/split.tcl)
+# Each net with a pin over a limit on the SPEF and at least the minimum loads is split into groups of at most
+# the group size.
+source flow/scripts/split.tcl
 set split_min_loads 32
 set split_group_loads 24
-proc bisect_loads {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set points {}
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set xs {}; set ys {}
-  foreach point $points { lappend xs [lindex $point 1]; lappend ys [lindex $point 2] }
-  set xs [lsort -integer $xs]; set ys [lsort -integer $ys]
-  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set sorted {}
-  foreach point [lsort -integer -index $index $points] { lappend sorted [lindex $point 0] }
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [bisect_loads [lrange $sorted $half end] $limit]]
-}
-proc split_wide_nets {pin_names min_loads group_loads} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach pin_name $pin_names {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL"} {
-      dict set nets [$net getName] $net
-    }
-  }
-  set clones 0
-  dict for {name net} $nets {
-    set drivers {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    set inputs {}
-    if {[llength $drivers] == 1} {
-      set driver [[lindex $drivers 0] getInst]
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend inputs $iterm
-        }
-      }
-    }
-    if {[llength $drivers] != 1 || [llength [$net getBTerms]] || [llength $loads] < $min_loads
-        || [llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
-      puts "Slew round: $name ([llength $loads] loads) left to repair_design"
-      continue
-    }
-    set input_net [[lindex $inputs 0] getNet]
-    set input_pin [[[lindex $inputs 0] getMTerm] getName]
-    set output_pin [[[lindex $drivers 0] getMTerm] getName]
-    set groups [bisect_loads $loads $group_loads]
-    set k 0
-    foreach group [lrange $groups 1 end] {
-      incr k
-      set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$k"]
-      set group_net [odb::dbNet_create $block "${name}_split$k"]
-      [$clone findITerm $input_pin] connect $input_net
-      [$clone findITerm $output_pin] connect $group_net
-      set sum_x 0; set sum_y 0
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $group_net
-        set box [[$iterm getInst] getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      set core [$block getCoreArea]
-      set x [expr {[$core xMin] + 54 * round(($sum_x / [llength $group] - [$core xMin]) / 54.0)}]
-      set y [expr {[$core yMin] + 270 * round(($sum_y / [llength $group] - [$core yMin]) / 270.0)}]
-      $clone setLocation $x $y
-      $clone setPlacementStatus PLACED
-      incr clones
-    }
-    set master [[$driver getMaster] getName]
-    set sizes [lmap group $groups {llength $group}]
-    puts "Slew round: $name ([llength $loads] loads) split over [llength $groups] drivers of $master: $sizes"
-  }
-  global_connect
-  return $clones
-}
-puts "Slew round: [split_wide_nets $electrical_pins $split_min_loads $split_group_loads] driver clones placed"
+puts "Slew round: [split_wide_nets $electrical_pins $split_min_loads $split_group_loads {Slew round}] driver clones placed"
 repair_design -slew_margin 10 -cap_margin 10
 foreach inst [$block getInsts] {
   set name [$inst getName]
