@@ -134,6 +134,39 @@ puts "[clock format [clock seconds] -format %T] Tree from [llength $tree_nets] n
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -buf_list $tree_masters -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 
+# Drop the builder's root buffers behind the tap
+# The builder starts each of its two trees (the registers and the clock gates) with a root buffer on the tap's
+# net, within 20 um of the tap, so the tap and the roots were two buffers in a row at the centroid, and the
+# latest sinks missed the plan's 350 ps after routing (359.5 ps in route_a_9, 373.8 ps in route_b_6). Each root
+# buffer's loads therefore move onto the tap's net, and the tap, a BUFx16f, drives them itself. On estimated
+# wires the repaired trees' latest sinks then came 20.1 ps (A) and 17.2 ps (B) earlier, with skew 7.5 ps and
+# 2.2 ps lower (runs/tree_root.rst).
+set root_buffers {}
+foreach iterm [$tap_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    lappend root_buffers [$iterm getInst]
+  }
+}
+$tap_net setDoNotTouch 0
+foreach inst $root_buffers {
+  set out_net [[$inst findITerm Y] getNet]
+  $out_net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  set loads {}
+  foreach load [$out_net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $tap_net
+  }
+  puts "Dropped the root buffer [$inst getName]: [llength $loads] loads now on the tap"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
 # Put the root buffer of each gated tree beside its clock gate
 # The builder places a gated tree's root buffer near the middle of its registers, so the clock gate, the
 # weakest cell on the path, drove up to 40 um of wire: 80 ps and a 136 ps slew at the slow corner. Beside the
