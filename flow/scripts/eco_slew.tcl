@@ -50,8 +50,12 @@ proc electrical_violations {} {
 set electrical [electrical_violations]
 puts "Slew round: $electrical pins over the slew or capacitance limit on the ECO's extracted wires"
 if {$electrical == 0} {
+  # A copy keeps its source's date, which make would read as older than the ECO's checksum record and so
+  # run this stage again; the copies get the present time.
   file copy -force $results/5_2_eco.odb $results/5_3_slew.odb
   file copy -force $results/5_2_eco.spef $results/5_3_slew.spef
+  file mtime $results/5_3_slew.odb [clock seconds]
+  file mtime $results/5_3_slew.spef [clock seconds]
   puts "Slew round: nothing to repair"
   puts "Wrote $results/5_3_slew.odb"
   exit
