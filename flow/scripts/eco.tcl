@@ -330,12 +330,7 @@ global_route -start_incremental
 # at the registers behind a leaf that drives four gates over 51 fF, against a mean of 347 ps
 # (runs/route_2.rst). Each clock gate whose registers arrive on average over 30 ps after the clock's mean
 # at the slow corner gets the strong SLVT gate, and the buffer that drives its clock pin the strong SLVT
-# buffer. So does the root buffer of the gate's tree: with the tap driving the builder's first stage, revision
-# B's latest registers sat behind pc1's return gate, whose root buffer, a BUFx12f, took 54 ps to drive five
-# buffers up to 40 um away (route_b_7, runs/tree_root.rst). A gate whose latest register arrives after 345 ps,
-# 5 ps under the plan's 350 ps, is strengthened too, since the plan's limit binds the latest register and
-# not the mean: in route_b_7 two gates whose registers' mean lay within 30 ps of the clock's still had
-# registers at 351.5 and 353.7 ps.
+# buffer.
 proc clock_gate_of {inst} {
   for {set depth 0} {$depth < 12} {incr depth} {
     set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
@@ -356,7 +351,6 @@ proc clock_gate_of {inst} {
   return ""
 }
 set late_gates 0
-set late_register_limit 345.0
 set clock_latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
 set gate_times {}
 set all_times {}
@@ -371,8 +365,7 @@ dict for {pin corners} $clock_latencies {
 set clock_mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
 dict for {gate times} $gate_times {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set latest [tcl::mathfunc::max {*}$times]
-  if {$mean <= $clock_mean + 30.0 && $latest <= $late_register_limit} {
+  if {$mean <= $clock_mean + 30.0} {
     continue
   }
   $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
@@ -381,17 +374,7 @@ dict for {gate times} $gate_times {
       && ![string match clock_trunk* [[$driver getInst] getName]] && [[$driver getInst] getName] ne "clock_tap"} {
     [$driver getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
   }
-  set root_loads {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend root_loads [$iterm getInst]
-    }
-  }
-  if {[llength $root_loads] == 1 && [string match BUF* [[[lindex $root_loads 0] getMaster] getName]]} {
-    [lindex $root_loads 0] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-  }
-  puts [format "  %s: registers at %.1f ps, the latest at %.1f ps, against the mean of %.1f ps" [$gate getName] \
-    $mean $latest $clock_mean]
+  puts [format "  %s: registers at %.1f ps against the mean of %.1f ps" [$gate getName] $mean $clock_mean]
   incr late_gates
 }
 puts "ECO: $late_gates late clock gates strengthened"
