@@ -84,3 +84,31 @@ final_b_4,9061957,final,6.8,0.0,2.5,,,,,"finish.tcl of 9061957 on slew_b_2 (run 
 signoff_a_5,9061957,signoff,7.2,,0.3,,0,15645.0,,"make signoff on final_a_7 at 7 jobs beside signoff_b_3, 62 minutes: SIGNOFF FAIL, 23 passed; slack, lvs, drc and routing now pass and failed only on their stale pending rows (removed); electrical open: 25 pins at FF up to 351.7 ps on net5493; ir passes, clocks pass; power 173.6 mW, wire 722,982 um (runs/signoff_5.rst)"
 signoff_b_3,9061957,signoff,6.8,,2.5,,0,15531.0,,"make signoff on final_b_4 at 7 jobs, 58 minutes: SIGNOFF FAIL, 24 passed; lvs, drc and routing now pass and failed only on their stale pending rows (removed); ir open: VSS 3.07% (21.5 mV) at pc1's east-edge check-bit macro; slack, electrical and clocks pass; power 173.8 mW, wire 739,930 um (runs/signoff_5.rst)"
 slew_a_2,4f5353e,slew,-30.2,-80.9,-2.8,,0,15646.1,109320,"eco_slew.tcl of 4f5353e on copies of eco_a_7, outside build/, 7 threads: net5493 (87 loads) split over 4 BUFx10 drivers of 21, 22, 22 and 22 loads, repair_design put 4 buffers on 2 other nets; 111,593 nets routed again, 0 markers after 64 minutes of passes, 19.5 GB peak; 0 pins over the slew or capacitance limit after the round (33 in slew_a_1); clk insertion 302.0 to 355.6 ps, skew 53.6 ps; no final stage or sign-off run"
+eco_b_8,6d9c6ac,eco,,,,,,,,"trial of eco.tcl of 6d9c6ac on a copy of route_b_5 outside build/: still in detailed route when its session ended; its results did not reach the next session's machine, so it has no figure"
+place_a_9,5494127,place,2.8,0.0,10.6,,,13856.7,89264,"clean rebuild on a new machine by make route-a route-b at 7 threads each (all of build/ was gone): repeats place_a_8; the placement stages took 14 minutes"
+place_b_8,5494127,place,3.2,0.0,9.2,,,13848.3,89276,"beside place_a_9: repeats place_b_7"
+cts_a_8,5494127,cts,-21.7,-83.6,0.6,,,15371.9,105705,"509 delay buffers; clk insertion 336.2 to 390.5 ps, skew 54.3 ps, port registers within 21.5 ps; placement estimate"
+cts_b_7,5494127,cts,-25.7,-192.0,-1.0,,,15256.8,104244,"repeats cts_b_6: 445 delay buffers; clk insertion 314.2 to 383.8 ps, skew 69.5 ps, port registers within 36.6 ps"
+grt_a_9,5494127,global route,0.2,0.0,-2.1,0,,,,"slack as grt_a_8; second routes 900,710 um (grt_a_8: 900,757)"
+grt_b_6,5494127,global route,0.1,0.0,-5.7,0,,,,"repeats grt_b_5: second routes 920,703 um"
+route_a_9,5494127,detailed route,-25.2,-25.2,-14.6,0,0,15396.2,105957,"route.tcl on grt_a_9: 0 markers; detailed route 24 minutes on this machine (76 in route_a_8), 17.2 GB; extracted: clk insertion 303.6 to 359.5 ps, skew 55.9 ps, port registers 24.7 ps; setup -25.2 ps where route_a_8 read -3.4 ps on the same global routes"
+route_b_6,5494127,detailed route,-30.6,-82.3,-8.2,0,0,15335.6,105249,"route.tcl on grt_b_6 beside route_a_9: 0 markers, detailed route 25 minutes, 16.8 GB; extracted: clk insertion 300.7 to 373.8 ps, skew 73.1 ps, port registers 36.8 ps (route_b_5: -32.1 ps, -84.9 ps, hold -8.3 ps)"
+eco_a_8,35786d3,eco,-33.8,-97.1,-6.0,,0,15640.9,109244,"eco.tcl of 35786d3 on route_a_9, beside eco_b_9 at 7 threads each, 35 minutes: 37 slew and 0 capacitance violations on the routed wires; 11 wide nets at 280 ps or more split over 37 driver clones (net5493, 87 loads, 299.0 ps: 4 drivers; net5790, 115 loads, 338.2 ps: 8; 8 scan enable leaves); 16 M6 straps reaching 21.6 um on; 0 hold buffers by pin; 108,237 nets routed again, 0 markers; 0 pins over the slew or capacitance limit on its extracted wires; clk insertion 302.3 to 355.0 ps, skew 52.7 ps, port registers 22.4 ps"
+eco_b_9,35786d3,eco,-43.3,-398.4,4.0,,0,15532.1,107899,"eco.tcl of 35786d3 on route_b_6: 11 slew violations on the routed wires; 11 wide nets split over 37 clones; 107,529 nets routed again, 0 markers; 2 pins over a limit on its extracted wires (one 2-load net); clk insertion 287.6 to 361.7 ps, skew 74.2 ps, port registers 37.5 ps"
+slew_a_3,35786d3,slew,-33.8,-97.1,-6.0,,0,15640.9,109244,"eco_slew.tcl on eco_a_8: 0 pins over a limit, nothing to repair, the ECO's database copied (the copy kept the source's date, so the views' make ran the stage again; fixed in 6c9bd0e)"
+slew_b_3,35786d3,slew,-39.6,-311.7,4.2,,0,15532.4,107903,"eco_slew.tcl on eco_b_9: repair_design on the 2-load net (4 cells), 110,179 nets routed again, 0 markers, 0 pins over a limit after the round; clk insertion 287.8 to 362.4 ps, skew 74.7 ps"
+final_a_8,35786d3,final,5.8,0.0,0.5,,,,,"finish.tcl on slew_a_3: 9 clock gates and 40 path cells to SLVT, 3 cells slowed for hold; 0 pins over the slew limit; hold +3.7 ps (SS), +0.5 ps (FF)"
+final_b_5,35786d3,final,6.8,0.0,2.1,,,,,"finish.tcl on slew_b_3: 10 clock gates and 76 path cells to SLVT, 2 cells slowed for hold; 0 pins over the slew limit; hold +11.9 ps (SS), +2.1 ps (FF)"
+cts_a_9,0e92bc4,cts,-16.8,-51.2,1.7,,,15336.7,105243,"cts.tcl of 0e92bc4 (the tap drives the builder's first stage; both root buffers on the tap's net dropped) on place_a_9, by make in a second work tree beside the final stages of 35786d3: 476 delay buffers, balanced to 343.3 ps (360.9 in cts_a_8); clk insertion 323.6 to 370.4 ps (cts_a_8: 336.2 to 390.5), skew 46.8 ps, port registers 18.4 ps; placement estimate. A trial of the same change outside build/ gave the same figures"
+cts_b_8,0e92bc4,cts,-27.4,-201.8,-0.2,,,15287.2,104675,"as cts_a_9 on place_b_8: 420 delay buffers, balanced to 332.4 ps (348.5); clk insertion 299.4 to 366.6 ps (cts_b_7: 314.2 to 383.8), skew 67.3 ps, port registers 35.1 ps"
+grt_a_10,0e92bc4,global route,0.1,0.0,-2.4,0,,,,"on cts_a_9: second routes 897,102 um, no overflow"
+grt_b_7,0e92bc4,global route,0.5,0.0,-23.9,0,,,,"on cts_b_8: second routes 928,246 um, no overflow; hold -23.9 ps at FF left to the ECO"
+route_a_10,0e92bc4,detailed route,-21.8,-35.9,-14.7,0,0,15358.4,105460,"route.tcl on grt_a_10 beside route_b_7, 28 minutes, 17.4 GB: 0 markers; extracted: clk insertion 289.9 to 341.5 ps (route_a_9: 303.6 to 359.5), skew 51.6 ps, port registers 21.0 ps"
+route_b_7,0e92bc4,detailed route,-9.5,-39.7,-25.2,0,0,15369.7,105722,"route.tcl on grt_b_7, 29 minutes, 17.0 GB: 0 markers; extracted: clk insertion 288.7 to 372.2 ps (route_b_6: 300.7 to 373.8), mean 319.4 ps (334.6), skew 83.5 ps, port registers 34.3 ps; the 18 sinks after 370 ps sit behind pc1's return gate, whose tree root took 54 ps (flow/probes/clock_path.tcl)"
+eco_a_9,3741551,eco,-28.6,-53.8,-0.4,,0,15602.0,108730,"eco.tcl of 3741551 on route_a_10, beside eco_b_10, 47 minutes: no late gate (latest register 341.5 ps); 12 wide nets split over 40 clones; 0 hold buffers by pin; 107,740 nets routed again, 0 markers; 15 pins over a limit on its extracted wires; clk insertion 288.7 to 339.1 ps, skew 50.4 ps, port registers 19.6 ps (eco_a_8: 302.3 to 355.0 ps)"
+eco_b_10,3741551,eco,-69.2,-387.2,-28.6,,0,15581.4,108568,"eco.tcl of 3741551 on route_b_7: 5 late clock gates with their drivers and tree roots strengthened; 9 wide nets split over 31 clones; 108,002 nets routed again, 0 markers; 0 pins over a limit; clk insertion 271.2 to 361.4 ps, skew 90.2 ps (plan 80 ps, missed), port registers 37.6 ps; hold -5.6 ps (SS), -28.6 ps (FF). pc1's return gate, moved 4.6 um by legalization, still ends at 361.4 ps while the strengthened skid gate's registers came to a mean of 298.4 ps (flow/probes/gate_spread.tcl on the ECO's database): the rule is reverted"
+slew_b_4,3741551,slew,-69.2,-387.2,-28.6,,0,15581.4,108568,"eco_slew.tcl on eco_b_10: 0 pins over a limit, the ECO's database copied"
+final_b_6,3741551,final,,,,,,,,"finish.tcl on slew_b_4: 8 clock gates and 61 path cells to SLVT; 389 cells slowed for hold, 14 kept for setup; the stage's own last report read -992.0 ps of setup at SS and hold -24.9 ps at FF (a report after the hold swaps, as in final_a_6, not read again in a new session); not carried on"
+slew_a_4,3741551,slew,,,,,,,,"eco_slew.tcl on eco_a_9 (15 pins over a limit): stopped in its routing to free memory for the sign-off of the 35786d3 build; no figure"
+signoff_a_6,35786d3,signoff,5.8,,0.5,,0,15640.9,109244,"make signoff SIGNOFF_RECORD=--record on final_a_8 at 7 jobs beside signoff_b_4 and make checks, 31 minutes: SIGNOFF PASS, 28 passed (6 N/A); setup +5.8 ps, hold +0.5 ps (func, FF); electrical 0 pins over (worst 293.1 ps at SS); ir VSS 2.62% (18.3 mV), VDD 2.25%; 0 DRC markers; power 173.6 mW; wire 722,526 um"
+signoff_b_4,35786d3,signoff,6.8,,2.1,,0,15532.4,107903,"as signoff_a_6 on final_b_5, 30 minutes: SIGNOFF PASS, 28 passed (6 N/A); setup +6.8 ps, hold +2.1 ps; ir VSS 2.71% (18.9 mV), VDD 2.60%; 0 DRC markers; power 173.8 mW; wire 739,885 um"

@@ -11,93 +11,88 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ![Revision B routed](doc/images/routed_b.png)
 
-Revision A above (`final_a_7`) and revision B below (`final_b_4`), both of this build: the final stage's
-pictures without the grid and the fillers, reduced to 64 colours as `make images` does.
+Revision A above (`final_a_8`) and revision B below (`final_b_5`), both of the signed-off build: the final
+stage's pictures without the grid and the fillers, reduced to 64 colours as `make images` does.
 
 ## Status
 
-The design is not signed off. The figures below come from one build of both revisions by `make signoff`
-(scripts of commit 9061957 for the stages that ran; `runs/signoff_5.rst`). Synthesis, floorplans, placement
-and the trees are those of the clean rebuild in `runs/rebuild_3.rst`, and the global and detailed routes those
-of `grt_a_8`, `route_a_8`, `grt_b_5` and `route_b_5` (`runs/signoff_4.rst`); the command rebuilt the ECO
-(`eco_a_7`, `eco_b_7`), the slew stage (`slew_a_1`, `slew_b_2`), the final stage (`final_a_7`, `final_b_4`)
-and the views of both, and signed both levels off (`signoff_a_5`, `signoff_b_3`).
+**Both levels read SIGNOFF PASS** (`signoff_a_6`, `signoff_b_4`): every check of the sign-off command passed
+on both revisions, timing in every mode and corner, slew, IR drop, DRC and LVS included. The figures below
+come from one clean build of both revisions on this machine, with the stage scripts of commit 35786d3, and
+from `make signoff SIGNOFF_RECORD=--record` on it (`runs/signoff_6.rst`).
 
-Both sign-off runs read SIGNOFF FAIL, but every check that failed outright failed only on a pending row that no
-longer fails (`drc`, `lvs`, `routing` on both, `slack` on A); those rows are removed. What still misses is open
-in `signoff/pending` with its figure:
+One target of the plan is still missed, and it is an own check, not one of sign-off's: the clock insertion
+delay, 353.9 ps (A) and 362.6 ps (B) against 350 ps at SS (`tests/tree_check.tcl`). Both stand in
+`signoff/pending` with their figures.
 
-- Revision A: slew on one 87-load net, `net5493`, 25 pins at FF up to 351.7 ps against Liberty's 320 ps
-  (`electrical`). Everything else of sign-off passes, timing included (setup +7.2 ps, hold +0.26 ps).
-- Revision B: VSS drop 3.07% (21.5 mV) against 3% at pc1's check-bit macro flush with the east edge (`ir`).
-  Everything else of sign-off passes (setup +6.8 ps, hold +2.5 ps).
-- Both (own check): clock insertion delay 356.4 ps (A) and 364.0 ps (B) against the plan's 350 ps.
+The repository's head holds two script changes made after that build, which have not been through sign-off
+(`runs/tree_root.rst`): the clock tap now drives the tree builder's first stage itself (commit 0e92bc4), which
+brought revision A's tree to 288.7-339.1 ps at its ECO (`eco_a_9`) but left revision B's latest registers,
+behind pc1's return gate, at 372.2 ps after routing (`route_b_7`); and the slew stage dates a copied database
+(commit 6c9bd0e). A rule for late clock gates tried on top of them made revision B's tree worse (skew 90.2 ps,
+`eco_b_10`) and is reverted.
 
-The fixes for the first two are committed after this build and have not been through `make signoff`: the slew
-stage now splits such a net over clones of its driver (commit 4f5353e), and the ECO runs the check-bit
-macros' new M6 straps 21.6 um on towards the core's middle (commit 6d9c6ac). Trials of both outside `build/`
-are in `runs/signoff_5.rst`.
-
-The figures come from the runs named in the last column, recorded in `runs/runs.csv` and a note for each.
 Timing in the flow is at the slow corner for setup and at the slow and fast corners for hold; sign-off times
-every mode and corner.
+every mode and corner. Each figure comes from the run named in the last column, recorded in `runs/runs.csv`
+and a note for each.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +7.2 ps, hold +0.26 ps, both modes; sign-off `slack` passes | met: setup +6.8 ps, hold +2.5 ps, both modes; sign-off `slack` passes | `signoff_a_5`; `signoff_b_3` |
-| Clock insertion delay at most 350 ps at SS | 295.8 to 356.4 ps (missed by 6.4 ps) | 288.3 to 364.0 ps (missed by 14.0 ps) | `tests/tree_check.tcl` on `final_a_7`, `final_b_4` |
-| Clock skew at most 80 ps | 60.6 ps | 75.7 ps | as above |
-| Port registers within 45 ps of the mean arrival | 27.8 ps; sign-off `clocks` passes | 31.6 ps; sign-off `clocks` passes | as above; `signoff_a_5`, `signoff_b_3` |
-| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.8% final | 46.8% at the floorplan, 47.6% placed, 53.7% final | `place_a_8`, `place_b_7`, `tests/tree_check.tcl` on `final_a_7`, `final_b_4` |
-| Outline about 2:1, revision B 5% narrower | 273.9 x 142.6 um die | 260.1 x 142.6 um die | `place_a_8`, `place_b_7` |
-| SLVT at most 25% of cells | 2.4% of 113,230 cells | 2.6% of 111,279 cells | `tests/tree_check.tcl` on `final_a_7`, `final_b_4` |
-| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis, 109,317 placed after the slew stage | same netlist; 107,866 after the slew stage | `signoff_a_5`; `slew_a_1`, `slew_b_2` |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +5.8 ps, hold +0.5 ps, both modes; sign-off `slack` passes | met: setup +6.8 ps, hold +2.1 ps; sign-off `slack` passes | `signoff_a_6`; `signoff_b_4` |
+| Clock insertion delay at most 350 ps at SS | 295.7 to 353.9 ps (missed by 3.9 ps) | 287.8 to 362.6 ps (missed by 12.6 ps) | `tests/tree_check.tcl` on `final_a_8`, `final_b_5` |
+| Clock skew at most 80 ps | 58.2 ps | 74.8 ps | as above |
+| Port registers within 45 ps of the mean arrival | 21.5 ps; sign-off `clocks` passes | 31.9 ps; sign-off `clocks` passes | as above; `signoff_a_6`, `signoff_b_4` |
+| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.8% final | 46.8% at the floorplan, 47.6% placed, 53.8% final | `place_a_9`, `place_b_8`, `tests/tree_check.tcl` on `final_a_8`, `final_b_5` |
+| Outline about 2:1, revision B 5% narrower | 273.9 x 142.6 um die | 260.1 x 142.6 um die | `place_a_9`, `place_b_8` |
+| SLVT at most 25% of cells | 2.4% of 113,157 cells | 2.6% of 111,316 cells | `tests/tree_check.tcl` on `final_a_8`, `final_b_5` |
+| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis, 109,244 placed after the ECO | same netlist; 107,903 | `signoff_a_6`; `signoff_b_4` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
-| Routing on M1 to M7 with no violation | met: 0 router markers; sign-off `routing` passes | met | `slew_a_1`, `signoff_a_5`; `slew_b_2`, `signoff_b_3` |
-| Slew within Liberty's 320 ps | 25 pins of one net over at FF, up to 351.7 ps (missed) | met; sign-off `electrical` passes | `signoff_a_5`; `signoff_b_3` |
-| Static IR drop within 3% per rail at TT | met: VSS 2.71% (19.0 mV), VDD 2.26% | VDD 2.73%; VSS 3.07% (21.5 mV) at the east-edge check-bit macro (missed) | `signoff_a_5`; `signoff_b_3` |
-| DRC and LVS | met: sign-off `drc` and `lvs` pass | met | `signoff_a_5`; `signoff_b_3` |
-| Power at TT | 173.6 mW | 173.8 mW | `signoff_a_5`; `signoff_b_3` |
-| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_7` and `final_b_4` |
+| Routing on M1 to M7 with no violation | met: 0 router markers; sign-off `routing` passes | met | `eco_a_8`, `signoff_a_6`; `slew_b_3`, `signoff_b_4` |
+| Slew within Liberty's 320 ps | met: worst 293.1 ps; sign-off `electrical` passes | met: worst 294.1 ps | `signoff_a_6`; `signoff_b_4` |
+| Clock slew at most 60 ps (sign-off's limit) | 41.0 ps | 58.6 ps | `signoff_a_6`; `signoff_b_4` |
+| Static IR drop within 3% per rail at TT | met: VSS 2.62% (18.3 mV), VDD 2.25% | met: VSS 2.71% (18.9 mV), VDD 2.60% | `signoff_a_6`; `signoff_b_4` |
+| DRC and LVS | met: sign-off `drc` and `lvs` pass | met | `signoff_a_6`; `signoff_b_4` |
+| Power at TT | 173.6 mW | 173.8 mW | `signoff_a_6`; `signoff_b_4` |
+| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_8` and `final_b_5` |
 
 What is closed:
 
 - The RTL at full size with all 16 macros, the reference model, the 12-run self-checking testbench and the
-  Murphi models of the retry protocol. `signoff run --only lock,design,bench,coverage,mutants,size` passes
-  (lines 100%, branches 97.7%).
+  Murphi models of the retry protocol. Sign-off's `design`, `bench`, `coverage` and `mutants` pass (lines
+  100%, branches 97.7%; mutants 100% and 95% in control logic).
 - Synthesis (87,058 cells), both floorplans and placements, scan in 16 chains, both clock trees and routes,
-  each with no router marker; the ECO, the slew stage, fill, GDS and hand-off views of both revisions.
-- Timing in every mode and corner, routing, DRC and LVS on both revisions in sign-off. Of sign-off's checks,
-  revision A misses only `electrical` and revision B only `ir`.
-- `make signoff` has run as one command through the ECO, the slew stage, the final stage, the views, both
-  sign-off runs and `make checks` (`runs/signoff_5.rst`).
+  the ECO, the slew stage, fill, GDS and hand-off views of both revisions, each with no router marker.
+- Sign-off of both levels: SIGNOFF PASS on `signoff_a_6` and `signoff_b_4`, with `signoff/pending` holding no
+  row of the command's checks.
+- `make signoff` ran on this build: it found the stages built by the same `make` rules in the same build
+  folder, and ran both sign-off runs and `make checks`. On this machine the stages from the netlist to the
+  views take about two hours and twenty minutes with both revisions side by side, and the two sign-off runs
+  31 minutes (`runs/signoff_6.rst`).
 - The own checks: four-state reset, pin comparison between the revisions, scan shift through every chain, the
   floorplan check of each revision and the tree check of a finished revision. Each has been seen to fail on a
   bad input (`runs/checks_2.rst`, `runs/checks_3.rst`, `runs/checks_4.rst`). On this build all pass on both
   revisions but the clock insertion delay.
 - RTL freeze, and coverage in CI.
 
-What is open (each sign-off miss and own-check miss stands in `signoff/pending` with its figure):
+What is open (each own-check miss stands in `signoff/pending` with its figure):
 
-- Revision A's slew on `net5493`. The slew stage's `repair_design` works on wire-load estimates (EST-0027,
-  no estimated parasitics), not on the SPEF that the stage counts on, and left the net; routing every net
-  again raised the stage's count from 20 pins to 33. The stage now splits such a net over clones of its
-  driver. A trial of the stage on `eco_a_7` outside `build/` (`slew_a_2`) routed with 0 markers and read 0
-  pins over a limit on its own SPEF; it has not run in `build/` or been signed off (`runs/signoff_5.rst`).
-- Revision B's VSS drop at the east-edge check-bit macro, 3.07%, which one M7 strap of VSS crosses. The ECO's
-  new straps now run on 21.6 um to two more M7 straps of each net; a probe read 18% less drop between the
-  macro and the cells beside it. Not yet signed off; an ECO trial with it outside `build/` (`eco_b_8`) had
-  not finished when these figures were written (`runs/signoff_5.rst`).
-- The clock insertion delay of both revisions (own check): 356.4 ps (A) and 364.0 ps (B).
-  Faster cells on the late branches reach 354 ps at best (`flow/probes/late_branch_swap.tcl`); the tree
-  builder keeps every gated branch level with the deepest (`runs/cts_2.rst`).
+- The clock insertion delay of both revisions: 353.9 ps (A) and 362.6 ps (B) against the plan's 350 ps. The
+  change at the tap (0e92bc4) takes one buffer stage out of every clock path; it has been routed and run
+  through the ECO on both revisions but not through the final stage or sign-off. Revision B's latest
+  registers sit behind pc1's return gate, which stands in the north band 33 um from its registers' centroid;
+  moving it, or pc0's, has not been tried (`runs/tree_root.rst`).
+- Revision B's clock slew reads 58.6 ps at TT against sign-off's 60 ps, 1.4 ps of margin
+  (`signoff_b_4`).
+- The detailed router gave different slack on this machine than on the earlier one from the same global
+  routes (revision A's route -25.2 ps against -3.4 ps), so a rebuild elsewhere can land on other figures; the
+  ECO and the final stage brought both builds to positive slack.
 - Two fixes live in the ECO stage but not yet in the stages that cause them: the placement stage still names
   the scan enable nets like their buffers (the ECO renames them before it reads the SPEF), and pdngen still stops
   the straps short of the first rail past a macro halo and gives a check-bit macro one M6 strap of each net
   (the ECO feeds those rails and adds the macro straps).
 - `make signoff` records each script's checksum when it starts, so a stage script committed while it runs
-  makes the views' `make` run the final stage again (it did so in this build, on the same inputs).
+  makes a later `make` run that stage again.
 - One mutant survives the bench: bit 28 of a saturating 32-bit counter stuck at 0. No run of bench length
   reaches 2^28 events, and the counters cannot be preset through the register port. Both bars pass.
 - No bench run tests the scheduler's rule on writes to an address with a read outstanding, because the block
@@ -130,11 +125,11 @@ You need these on the machine. `.ci/run` installs `make`, `jq` and GNU `time` an
 |---|---|---|
 | `make test` | CI: lock, design description, bench, coverage and mutants, synthesis, placement of both revisions, `signoff --early` and the floorplan check on each | about 50 minutes |
 | `make model` | Both Murphi models and their rule-dropped variants | a few minutes |
-| `make checks` | The own checks: four-state reset, pin comparison, scan shift and the scan shift check on a faulty copy, floorplan and tree check of each revision | about 25 minutes |
+| `make checks` | The own checks: four-state reset, pin comparison, scan shift and the scan shift check on a faulty copy, floorplan and tree check of each revision | about 20 minutes at `NUM_CORES=2` |
 | `make images` | Copies each revision's final picture into `doc/images/`, reduced to 64 colours | seconds |
-| `make final-a`, `make final-b` | One revision from the netlist to `6_final.gds` through the stages below | about 4 hours, both side by side at `NUM_CORES=7` |
-| `make views-a`, `make views-b` | LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF of one finished revision | about 15 minutes |
-| `make signoff` | Both revisions from a clean checkout to GDS and views, then `signoff run` on each level and `make checks`. It runs outside CI. | about 6 hours |
+| `make final-a`, `make final-b` | One revision from the netlist to `6_final.gds` through the stages below | about 2 hours 10 minutes, both side by side at `NUM_CORES=7` (`runs/signoff_6.rst`) |
+| `make views-a`, `make views-b` | LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF of one finished revision | about 5 minutes |
+| `make signoff` | Both revisions from a clean checkout to GDS and views, then `signoff run` on each level with `make checks` beside it. It runs outside CI. | about 3 hours |
 
 Each physical stage writes its database to `build/<level>/` and reruns only when the content of one of its
 inputs changed. The stages are `floorplan`, `macros`, `pins`, `pdn`, `taps`, `place` (`flow/physical.mk`)
