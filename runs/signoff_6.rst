@@ -1,5 +1,5 @@
 Clean rebuild on a new machine and sign-off of both revisions (scripts of 35786d3)
-================================================================================
+==================================================================================
 
 The build folder of the earlier builds was not on this machine, so every stage ran again from the netlist.
 ``make -j 2 route-a route-b NUM_CORES=7`` rebuilt synthesis through detailed routing with the scripts of

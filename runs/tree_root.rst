@@ -1,5 +1,5 @@
 Clock insertion delay: one stage fewer at the tap, and the late gates' tree roots
-===============================================================================
+=================================================================================
 
 The plan's insertion delay, at most 350 ps at SS to every register and SRAM clock pin, was missed on both
 revisions in every build so far (356.4 ps on ``final_a_7``, 364.0 ps on ``final_b_4``). This note reads the
