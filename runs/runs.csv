@@ -112,3 +112,7 @@ final_b_6,3741551,final,,,,,,,,"finish.tcl on slew_b_4: 8 clock gates and 61 pat
 slew_a_4,3741551,slew,,,,,,,,"eco_slew.tcl on eco_a_9 (15 pins over a limit): stopped in its routing to free memory for the sign-off of the 35786d3 build; no figure"
 signoff_a_6,35786d3,signoff,5.8,,0.5,,0,15640.9,109244,"make signoff SIGNOFF_RECORD=--record on final_a_8 at 7 jobs beside signoff_b_4 and make checks, 31 minutes: SIGNOFF PASS, 28 passed (6 N/A); setup +5.8 ps, hold +0.5 ps (func, FF); electrical 0 pins over (worst 293.1 ps at SS); ir VSS 2.62% (18.3 mV), VDD 2.25%; 0 DRC markers; power 173.6 mW; wire 722,526 um"
 signoff_b_4,35786d3,signoff,6.8,,2.1,,0,15532.4,107903,"as signoff_a_6 on final_b_5, 30 minutes: SIGNOFF PASS, 28 passed (6 N/A); setup +6.8 ps, hold +2.1 ps; ir VSS 2.71% (18.9 mV), VDD 2.60%; 0 DRC markers; power 173.8 mW; wire 739,885 um"
+eco_a_10,a9ab643,eco,-28.6,-53.8,-0.4,,0,15602.0,108730,"eco.tcl of a9ab643 (late-gate rule of 35786d3 again) on route_a_10 in the second work tree, beside eco_b_11, 45 minutes: no late gate, every figure equal to eco_a_9; clk insertion 288.7 to 339.1 ps, skew 50.4 ps; 15 pins over a limit, left to the slew stage"
+eco_b_11,a9ab643,eco,-51.6,-285.9,-27.0,,0,15577.7,108531,"eco.tcl of a9ab643 on route_b_7: pc1's return gate (registers' mean 356.7 ps against 319.4 ps) and its clock driver strengthened; 9 wide nets split over 31 clones; 0 hold endpoints under 8 ps before routing; 108,002 nets routed again, 0 markers, 0 pins over a limit; clk insertion 275.4 to 345.1 ps, skew 69.7 ps, port registers 36.4 ps; hold -27.0 ps at FF after routing"
+slew_b_5,a9ab643,slew,-51.6,-285.9,-27.0,,0,15577.7,108531,"eco_slew.tcl on eco_b_11: 0 pins over a limit, the ECO's database copied"
+final_b_7,a9ab643,final,5.1,0.0,-22.0,,,,,"finish.tcl on slew_b_5: 9 clock gates and 52 path cells to SLVT, 409 cells slowed for hold (7 kept for setup), 0 pins over the slew limit; its own last report read -1000.6 ps of setup; read again in a new session on the slew stage's SPEF: setup +5.1 ps (SS), hold +4.2 ps (SS) and -22.0 ps (FF) at pc1's write_stage[0].stage_data D pins; tests/tree_check.tcl: clk insertion 275.4 to 345.1 ps (PASS, plan 350 ps), skew 69.7 ps, port registers 38.4 ps, SLVT 2.6% of 111,944 cells; not signed off (hold)"

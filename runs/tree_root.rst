@@ -212,3 +212,25 @@ The change at the tap (0e92bc4) stands and has not been through sign-off. Revisi
 behind pc1's return gate, which stands in the north band 33 um from its registers' centroid, so its tree
 runs north to the gate and back south. The next step is a placement of that gate, and of pc0's, nearer their
 registers, whose cost on the enable's setup has not been measured.
+
+The tap change with the ECO of 35786d3's rule
+---------------------------------------------
+
+``make -j 2 final-a final-b`` in the second work tree ran the ECO of a9ab643 (the late-gate rule of 35786d3:
+gate and clock driver, registers' mean over 30 ps after the clock's) on ``route_a_10`` and ``route_b_7``:
+
+- ``eco_a_10``: no late gate; every figure equal to ``eco_a_9`` (insertion 288.7 to 339.1 ps). Its slew stage
+  had 15 pins to repair and was still routing when this was written.
+- ``eco_b_11``: pc1's return gate and its clock driver strengthened. Insertion 275.4 to 345.1 ps, skew
+  69.7 ps, port registers 36.4 ps, setup -51.6 ps, hold -27.0 ps at FF after routing, where the ECO's hold
+  repair before routing had left no endpoint under its 8 ps margin.
+- ``final_b_7``: ``tests/tree_check.tcl`` passes the insertion delay (345.1 ps at
+  ``u_pc0.u_return_buffer.fab_rd_tag[4]``), skew 69.7 ps and port registers 38.4 ps. Timed again in a new
+  session on the slew stage's SPEF, setup is +5.1 ps but hold at FF is -22.0 ps at pc1's
+  ``write_stage[0].stage_data`` D pins; the final stage's hold swaps (409 cells) did not reach them. It is not
+  signed off.
+
+So the tap change with the old rule meets the plan's insertion delay on both revisions at the flow's figures,
+and revision B misses hold at FF by 22 ps after the ECO's routing moved the clock of the strengthened gate.
+The ECO repairs hold before it routes; a hold round on the routed wires, as the slew stage does for slew, is
+the next step for revision B.

@@ -27,10 +27,9 @@ delay, 353.9 ps (A) and 362.6 ps (B) against 350 ps at SS (`tests/tree_check.tcl
 
 The repository's head holds two script changes made after that build, which have not been through sign-off
 (`runs/tree_root.rst`): the clock tap now drives the tree builder's first stage itself (commit 0e92bc4), which
-brought revision A's tree to 288.7-339.1 ps at its ECO (`eco_a_9`) but left revision B's latest registers,
-behind pc1's return gate, at 372.2 ps after routing (`route_b_7`); and the slew stage dates a copied database
-(commit 6c9bd0e). A rule for late clock gates tried on top of them made revision B's tree worse (skew 90.2 ps,
-`eco_b_10`) and is reverted.
+brought the trees to 339.1 ps (A, `eco_a_10`) and 345.1 ps (B, `final_b_7`) but left revision B 22.0 ps
+short of hold at FF; and the slew stage dates a copied database (commit 6c9bd0e). A stronger rule for late
+clock gates tried on top of them made revision B's tree worse (skew 90.2 ps, `eco_b_10`) and is reverted.
 
 Timing in the flow is at the slow corner for setup and at the slow and fast corners for hold; sign-off times
 every mode and corner. Each figure comes from the run named in the last column, recorded in `runs/runs.csv`
@@ -77,11 +76,12 @@ What is closed:
 
 What is open (each own-check miss stands in `signoff/pending` with its figure):
 
-- The clock insertion delay of both revisions: 353.9 ps (A) and 362.6 ps (B) against the plan's 350 ps. The
-  change at the tap (0e92bc4) takes one buffer stage out of every clock path; it has been routed and run
-  through the ECO on both revisions but not through the final stage or sign-off. Revision B's latest
-  registers sit behind pc1's return gate, which stands in the north band 33 um from its registers' centroid;
-  moving it, or pc0's, has not been tried (`runs/tree_root.rst`).
+- The clock insertion delay of both revisions: 353.9 ps (A) and 362.6 ps (B) against the plan's 350 ps. With
+  the head's scripts (the tap driving the builder's first stage, 0e92bc4) the trees meet it at the flow's
+  figures, 339.1 ps on revision A's ECO (`eco_a_10`) and 345.1 ps on revision B's final stage
+  (`final_b_7`), but revision B then misses hold at FF by 22.0 ps: the ECO strengthened pc1's return gate
+  and repaired hold before routing, and the routing moved that gate's clock. Neither build of the head's
+  scripts has been signed off (`runs/tree_root.rst`).
 - Revision B's clock slew reads 58.6 ps at TT against sign-off's 60 ps, 1.4 ps of margin
   (`signoff_b_4`).
 - The detailed router gave different slack on this machine than on the earlier one from the same global
