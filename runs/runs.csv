@@ -116,3 +116,6 @@ eco_a_10,a9ab643,eco,-28.6,-53.8,-0.4,,0,15602.0,108730,"eco.tcl of a9ab643 (lat
 eco_b_11,a9ab643,eco,-51.6,-285.9,-27.0,,0,15577.7,108531,"eco.tcl of a9ab643 on route_b_7: pc1's return gate (registers' mean 356.7 ps against 319.4 ps) and its clock driver strengthened; 9 wide nets split over 31 clones; 0 hold endpoints under 8 ps before routing; 108,002 nets routed again, 0 markers, 0 pins over a limit; clk insertion 275.4 to 345.1 ps, skew 69.7 ps, port registers 36.4 ps; hold -27.0 ps at FF after routing"
 slew_b_5,a9ab643,slew,-51.6,-285.9,-27.0,,0,15577.7,108531,"eco_slew.tcl on eco_b_11: 0 pins over a limit, the ECO's database copied"
 final_b_7,a9ab643,final,5.1,0.0,-22.0,,,,,"finish.tcl on slew_b_5: 9 clock gates and 52 path cells to SLVT, 409 cells slowed for hold (7 kept for setup), 0 pins over the slew limit; its own last report read -1000.6 ps of setup; read again in a new session on the slew stage's SPEF: setup +5.1 ps (SS), hold +4.2 ps (SS) and -22.0 ps (FF) at pc1's write_stage[0].stage_data D pins; tests/tree_check.tcl: clk insertion 275.4 to 345.1 ps (PASS, plan 350 ps), skew 69.7 ps, port registers 38.4 ps, SLVT 2.6% of 111,944 cells; not signed off (hold)"
+slew_a_5,a9ab643,slew,-22.5,-42.2,-0.8,,0,15603.9,108737,"eco_slew.tcl on eco_a_10: 15 pins over a limit; net5524 (69 loads) split over 4 drivers (3 clones), 7 cells changed, 111,010 nets routed again, 0 markers, 0 pins over after the round; clk insertion 288.6 to 339.6 ps, skew 50.9 ps"
+final_a_9,a9ab643,final,5.0,0.0,1.8,,,,,"finish.tcl on slew_a_5: 6 clock gates and 54 path cells to SLVT, 1 slew driver, 4 cells slowed for hold; 0 pins over the slew limit; hold +2.5 ps (SS), +1.8 ps (FF); tests/tree_check.tcl: clk insertion 282.3 to 339.6 ps (PASS), skew 57.3 ps, port registers 18.5 ps, SLVT 2.5% of 112,650 cells"
+signoff_a_7,a9ab643,signoff,5.0,,1.7,,0,15603.9,108737,"signoff run signoff/penticton_ecc.toml -j 12 by hand on final_a_9 in the second work tree (not make signoff; lock N/A there, no lock beside that tree), 25 minutes: SIGNOFF PASS, 28 passed; setup +5.0 ps, hold +1.7 ps; worst slew 283.1 ps; ir VSS 2.62%, VDD 2.25%; clock latency 312.3 ps mean, skew 51.4 ps; 0 DRC markers; power 173.3 mW; wire 717,912 um"

@@ -234,3 +234,14 @@ So the tap change with the old rule meets the plan's insertion delay on both rev
 and revision B misses hold at FF by 22 ps after the ECO's routing moved the clock of the strengthened gate.
 The ECO repairs hold before it routes; a hold round on the routed wires, as the slew stage does for slew, is
 the next step for revision B.
+
+Revision A on the head's scripts
+--------------------------------
+
+The slew stage split one more net (``slew_a_5``) and the final stage (``final_a_9``) ended at setup +5.0 ps
+and hold +1.8 ps at FF, with 0 pins over the slew limit. ``tests/tree_check.tcl`` passes on it: clk insertion
+282.3 to 339.6 ps (the latest pin is an SRAM's write clock), skew 57.3 ps, port registers 18.5 ps. ``signoff
+run signoff/penticton_ecc.toml -j 12`` on it, by hand in the second work tree (``signoff_a_7``), read SIGNOFF
+PASS with 28 checks passed; its ``lock`` check was N/A there, since that tree has no lock beside it. This is
+not a ``make signoff`` run, and revision B on the same scripts misses hold (above), so the signed-off
+hand-off stays the build of 35786d3.

@@ -80,8 +80,9 @@ What is open (each own-check miss stands in `signoff/pending` with its figure):
   the head's scripts (the tap driving the builder's first stage, 0e92bc4) the trees meet it at the flow's
   figures, 339.1 ps on revision A's ECO (`eco_a_10`) and 345.1 ps on revision B's final stage
   (`final_b_7`), but revision B then misses hold at FF by 22.0 ps: the ECO strengthened pc1's return gate
-  and repaired hold before routing, and the routing moved that gate's clock. Neither build of the head's
-  scripts has been signed off (`runs/tree_root.rst`).
+  and repaired hold before routing, and the routing moved that gate's clock. Revision A on the head's scripts
+  passes the tree check (339.6 ps, `final_a_9`) and read SIGNOFF PASS in a `signoff run` by hand outside
+  `make signoff` (`signoff_a_7`); revision B on them is not signed off (`runs/tree_root.rst`).
 - Revision B's clock slew reads 58.6 ps at TT against sign-off's 60 ps, 1.4 ps of margin
   (`signoff_b_4`).
 - The detailed router gave different slack on this machine than on the earlier one from the same global
