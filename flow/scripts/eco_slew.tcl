@@ -1,17 +1,21 @@
-# Slew round on the ECO's extracted wires
+# Slew and hold round on the ECO's extracted wires
 # The ECO times the nets that its repairs make without wires, since the routed stage's SPEF has none for them:
 # revision A's ECO made a 69-pin net that read 325 ps of slew at FF once routed, against the 320 ps limit
-# (signoff_a_3). This stage reads the ECO's database and SPEF in a session of its own, counts the pins over
-# Liberty's slew or capacitance limit at both corners, and where there are any runs repair_design on those
-# wires, legalizes the new and resized cells with every other cell locked, and routes every signal net again in
-# its guides. The database is written before extraction, which drops the router's
-# patches from the wires in the session: a slew round inside the ECO that wrote it after extraction left a
-# layout without them (signoff_a_4, runs/signoff_4.rst). With no pin over a limit the ECO's database and SPEF
-# are copied.
+# (signoff_a_3). The ECO also repairs hold before it routes, and routing can move the clock of a cell that it
+# changed: revision B's ECO strengthened pc1's return gate and its clock driver, left no hold endpoint under its
+# 8 ps margin, and read -27.0 ps of hold at FF once routed, at the input and scan pins of pc1's first write
+# stage (eco_b_11, final_b_7). This stage reads the ECO's database and SPEF in a session of its own, counts the
+# pins over Liberty's slew or capacitance limit at both corners and the endpoints under a hold margin at FF, and
+# where there are any repairs them on those wires, legalizes the new and resized cells with every other cell
+# locked, and routes every signal net again in its guides. The database is written before extraction, which
+# drops the router's patches from the wires in the session: a slew round inside the ECO that wrote it after
+# extraction left a layout without them (signoff_a_4, runs/signoff_4.rst). With no pin over a limit and no hold
+# endpoint under the margin the ECO's database and SPEF are copied.
 
 source flow/scripts/setup.tcl
 read_db $results/5_2_eco.odb
 set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 source flow/scripts/timing.tcl
 read_corners
 read_built_constraints
@@ -47,9 +51,24 @@ proc electrical_violations {} {
   return [dict size $pins]
 }
 
+# Find the endpoints whose hold slack at the fast corner is under a margin in ps
+# The margin covers the spread between this extraction and sign-off's (final_a_9 read +1.8 ps and sign-off
+# +1.7 ps) and the hold swaps of the final stage, which take only short paths.
+proc hold_endpoints {margin} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  return $pins
+}
+set hold_margin 5
+
 set electrical [electrical_violations]
 puts "Slew round: $electrical pins over the slew or capacitance limit on the ECO's extracted wires"
-if {$electrical == 0} {
+set hold_pins [hold_endpoints $hold_margin]
+puts "Slew round: [llength $hold_pins] endpoints under $hold_margin ps of hold at FF on the ECO's extracted wires"
+if {$electrical == 0 && [llength $hold_pins] == 0} {
   # A copy keeps its source's date, which make would read as older than the ECO's checksum record and so
   # run this stage again; the copies get the present time.
   file copy -force $results/5_2_eco.odb $results/5_3_slew.odb
@@ -71,11 +90,39 @@ global_route -start_incremental
 # Split the loads of a wide net over clones of its driver (flow/scripts/split.tcl)
 # Each net with a pin over a limit on the SPEF and at least the minimum loads is split into groups of at most
 # the group size.
-source flow/scripts/split.tcl
-set split_min_loads 32
-set split_group_loads 24
-puts "Slew round: [split_wide_nets $electrical_pins $split_min_loads $split_group_loads {Slew round}] driver clones placed"
-repair_design -slew_margin 10 -cap_margin 10
+if {$electrical > 0} {
+  source flow/scripts/split.tcl
+  set split_min_loads 32
+  set split_group_loads 24
+  puts "Slew round: [split_wide_nets $electrical_pins $split_min_loads $split_group_loads {Slew round}] driver clones placed"
+  repair_design -slew_margin 10 -cap_margin 10
+}
+
+# Repair hold on the routed wires
+# The resizer leaves some hold endpoints unrepaired (RSZ-0064), so each of those gets a buffer of its own in
+# front of its pin, for up to three rounds, as in the ECO.
+if {[llength $hold_pins]} {
+  repair_timing -hold -hold_margin $hold_margin
+  set hold_buffers 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set endpoints [hold_endpoints $hold_margin]
+    puts "Slew round: hold round $round, [llength $endpoints] endpoints under $hold_margin ps"
+    if {![llength $endpoints]} {
+      break
+    }
+    foreach pin_name $endpoints {
+      set pin [get_pins $pin_name]
+      set net [get_nets -of_objects $pin]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -load_pins [list $pin_name] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name slew_hold_$hold_buffers \
+        -net_name slew_hold_${hold_buffers}_net
+      incr hold_buffers
+    }
+  }
+  puts "Slew round: $hold_buffers hold buffers placed by pin"
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
@@ -138,6 +185,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/5_3_slew.spef
 }
 puts "Slew round: [electrical_violations] pins over the slew or capacitance limit after the round"
+puts "Slew round: [llength [hold_endpoints 0]] endpoints under 0 ps of hold at FF after the round"
 report_slack "After the slew round"
 report_tree "After the slew round"
 report_cells "After the slew round"
