@@ -98,13 +98,15 @@ if {$electrical > 0} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 
-# Repair hold on the routed wires
-# The resizer leaves some hold endpoints unrepaired (RSZ-0064), so each of those gets a buffer of its own in
-# front of its pin, for up to three rounds, as in the ECO.
+# Repair hold on the routed wires with buffers at the endpoints
+# The resizer's hold repair put its buffers near the driver: on revision B's ECO it placed 620 buffers, some at
+# the input ports of pc1's write data, which then drove the long wires to the first write stage, and once
+# routed those paths read -314.7 ps of setup at SS and 10 pins over the slew limit (slew_b_6). Every endpoint
+# under the margin had 180 ps or more of setup at SS on the ECO's wires (data pins 180 to 240 ps, scan pins
+# 640 ps or more), so each gets a buffer of its own at its register, one a round, for up to four rounds.
 if {[llength $hold_pins]} {
-  repair_timing -hold -hold_margin $hold_margin
   set hold_buffers 0
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     set endpoints [hold_endpoints $hold_margin]
     puts "Slew round: hold round $round, [llength $endpoints] endpoints under $hold_margin ps"
     if {![llength $endpoints]} {
