@@ -1,16 +1,16 @@
 # Slew and hold round on the ECO's extracted wires
 # The ECO times the nets that its repairs make without wires, since the routed stage's SPEF has none for them:
 # revision A's ECO made a 69-pin net that read 325 ps of slew at FF once routed, against the 320 ps limit
-# (signoff_a_3). The ECO also repairs hold before it routes, and routing can move the clock of a cell that it
-# changed: revision B's ECO strengthened pc1's return gate and its clock driver, left no hold endpoint under its
-# 8 ps margin, and read -27.0 ps of hold at FF once routed, at the input and scan pins of pc1's first write
-# stage (eco_b_11, final_b_7). This stage reads the ECO's database and SPEF in a session of its own, counts the
-# pins over Liberty's slew or capacitance limit at both corners and the endpoints under a hold margin at FF, and
-# where there are any repairs them on those wires, legalizes the new and resized cells with every other cell
-# locked, and routes every signal net again in its guides. The database is written before extraction, which
-# drops the router's patches from the wires in the session: a slew round inside the ECO that wrote it after
-# extraction left a layout without them (signoff_a_4, runs/signoff_4.rst). With no pin over a limit and no hold
-# endpoint under the margin the ECO's database and SPEF are copied.
+# (signoff_a_3). The ECO also repairs hold before it routes, and routing can move the clock of a cell that it changed:
+# revision B's ECO strengthened pc1's return gate and its clock driver, left no hold endpoint under its 8 ps margin,
+# and read -27.0 ps of hold at FF once routed, at the input and scan pins of pc1's first write stage (eco_b_11,
+# final_b_7). This stage reads the ECO's database and SPEF in a session of its own, counts the pins over Liberty's
+# slew or capacitance limit at both corners, the endpoints under a hold margin at FF and the clock sinks over a slew
+# limit at SS, and where there are any repairs them on those wires, legalizes the new and resized cells with every
+# other cell locked, and routes every signal net again in its guides. The database is written before extraction, which
+# drops the router's patches from the wires in the session: a slew round inside the ECO that wrote it after extraction
+# left a layout without them (signoff_a_4, runs/signoff_4.rst). With nothing to repair the ECO's database and SPEF are
+# copied.
 
 source flow/scripts/setup.tcl
 read_db $results/5_2_eco.odb
@@ -63,12 +63,34 @@ proc hold_endpoints {margin} {
   return $pins
 }
 set hold_margin 5
+set clock_buffers 0
+
+# Find the clock sinks, registers' and macros' clock pins, whose slew at the slow corner is over a limit in ps
+# Sign-off holds the slew at these pins to 60 ps at TT. Revision B's fab_rd_tag[5] register of pc0 hangs on a
+# branch net of the return buffer's output clock, 48 um from that net's driver, and read 58.6 ps at TT
+# (signoff_b_4) and then 60.7 ps (signoff_b_5), 64.7 ps at SS, where the next register of that build read under
+# 38 ps (final_b_8). A sink over 56 ps at SS gets a leaf buffer of its own at its register.
+proc slow_clock_sinks {limit} {
+  set pins {}
+  dict for {clock sinks} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $sinks {
+      if {[get_property $pin slew_max] > $limit} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
+set clock_slew_limit 56
 
 set electrical [electrical_violations]
 puts "Slew round: $electrical pins over the slew or capacitance limit on the ECO's extracted wires"
 set hold_pins [hold_endpoints $hold_margin]
 puts "Slew round: [llength $hold_pins] endpoints under $hold_margin ps of hold at FF on the ECO's extracted wires"
-if {$electrical == 0 && [llength $hold_pins] == 0} {
+set clock_pins [slow_clock_sinks $clock_slew_limit]
+puts "Slew round: [llength $clock_pins] clock sinks over $clock_slew_limit ps of slew at SS on the ECO's extracted\
+  wires"
+if {$electrical == 0 && [llength $hold_pins] == 0 && [llength $clock_pins] == 0} {
   # A copy keeps its source's date, which make would read as older than the ECO's checksum record and so
   # run this stage again; the copies get the present time.
   file copy -force $results/5_2_eco.odb $results/5_3_slew.odb
@@ -96,6 +118,18 @@ if {$electrical > 0} {
   set split_group_loads 24
   puts "Slew round: [split_wide_nets $electrical_pins $split_min_loads $split_group_loads {Slew round}] driver clones placed"
   repair_design -slew_margin 10 -cap_margin 10
+}
+
+# Give each slow clock sink a leaf buffer at its register, of the tree's leaf cell, ahead of the hold repair
+foreach pin_name $clock_pins {
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net [get_full_name $net] -load_pins [list $pin_name] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name slew_clock_[incr clock_buffers] \
+    -net_name slew_clock_${clock_buffers}_net
+  puts "Slew round: $pin_name on [get_full_name $net] gets a leaf buffer"
 }
 
 # Repair hold on the routed wires with buffers at the endpoints
@@ -188,6 +222,8 @@ foreach corner {slow fast} {
 }
 puts "Slew round: [electrical_violations] pins over the slew or capacitance limit after the round"
 puts "Slew round: [llength [hold_endpoints 0]] endpoints under 0 ps of hold at FF after the round"
+puts "Slew round: [llength [slow_clock_sinks $clock_slew_limit]] clock sinks over $clock_slew_limit ps of slew at SS\
+  after the round"
 report_slack "After the slew round"
 report_tree "After the slew round"
 report_cells "After the slew round"
