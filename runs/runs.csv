@@ -119,3 +119,9 @@ final_b_7,a9ab643,final,5.1,0.0,-22.0,,,,,"finish.tcl on slew_b_5: 9 clock gates
 slew_a_5,a9ab643,slew,-22.5,-42.2,-0.8,,0,15603.9,108737,"eco_slew.tcl on eco_a_10: 15 pins over a limit; net5524 (69 loads) split over 4 drivers (3 clones), 7 cells changed, 111,010 nets routed again, 0 markers, 0 pins over after the round; clk insertion 288.6 to 339.6 ps, skew 50.9 ps"
 final_a_9,a9ab643,final,5.0,0.0,1.8,,,,,"finish.tcl on slew_a_5: 6 clock gates and 54 path cells to SLVT, 1 slew driver, 4 cells slowed for hold; 0 pins over the slew limit; hold +2.5 ps (SS), +1.8 ps (FF); tests/tree_check.tcl: clk insertion 282.3 to 339.6 ps (PASS), skew 57.3 ps, port registers 18.5 ps, SLVT 2.5% of 112,650 cells"
 signoff_a_7,a9ab643,signoff,5.0,,1.7,,0,15603.9,108737,"signoff run signoff/penticton_ecc.toml -j 12 by hand on final_a_9 in the second work tree (not make signoff; lock N/A there, no lock beside that tree), 25 minutes: SIGNOFF PASS, 28 passed; setup +5.0 ps, hold +1.7 ps; worst slew 283.1 ps; ir VSS 2.62%, VDD 2.25%; clock latency 312.3 ps mean, skew 51.4 ps; 0 DRC markers; power 173.3 mW; wire 717,912 um"
+slew_a_6,aac946b,slew,-27.5,-52.7,4.0,,0,15604.2,108742,"eco_slew.tcl of aac946b on eco_a_10 in make signoff (build seeded with the second work tree's stages): 15 pins over a limit, 5 endpoints under 5 ps of hold at FF; net5524 split over 4 drivers, 4 slew buffers, 5 hold buffers from the resizer; 111,010 nets routed again, 0 markers, 0 pins over after; clk insertion 288.3 to 339.8 ps, skew 51.5 ps, port registers 19.7 ps"
+slew_b_6,aac946b,slew,-314.7,-3101.6,-0.5,,0,15637.0,109345,"eco_slew.tcl of aac946b on eco_b_11: 480 endpoints under 5 ps of hold at FF; 620 hold buffers from the resizer, some at the fab_wr_data_pc1 ports driving the long wires to pc1's first write stage; 814 cells changed, 109,998 nets routed again, 0 markers; after: 10 pins over a limit, setup -314.7 ps at fab_wr_data_pc1[59] (SS); clk insertion 275.7 to 347.9 ps, skew 72.2 ps"
+final_a_10,aac946b,final,9.8,0.0,2.4,,,,,"finish.tcl on slew_a_6: 4 clock gates and 60 path cells to SLVT, 5 cells slowed for hold, 0 pins over the slew limit; hold +2.8 ps (SS), +2.4 ps (FF); tests/tree_check.tcl: clk insertion 285.2 to 339.8 ps (PASS), skew 54.6 ps, port registers 20.9 ps, SLVT 2.5% of 112,655 cells"
+final_b_8,aac946b,final,,,,,,,,"finish.tcl on slew_b_6: 9 clock gates and 310 path cells to SLVT, 12 cells slowed for hold, 10 pins over the slew limit; tests/tree_check.tcl: clk insertion 275.7 to 348.0 ps (PASS), skew 72.3 ps, port registers 37.2 ps, SLVT 2.8% of 112,758 cells"
+signoff_a_8,aac946b,signoff,9.8,,1.9,,0,15604.2,108742,"make signoff SIGNOFF_RECORD=--record on final_a_10 at 7 jobs beside signoff_b_5 and make checks, 33 minutes: SIGNOFF PASS, 28 passed; setup +9.8 ps (SS), hold +1.9 ps (TT), +2.4 ps (FF); worst slew 287.7 ps; ir VSS 2.62% (18.3 mV), VDD 2.25%; clock latency 313.0 ps, skew 48.6 ps, port skew 22.3 ps, clock slew 41.8 ps; power 173.3 mW; wire 718,072 um"
+signoff_b_5,aac946b,signoff,-82.2,,-3.0,,0,15637.0,109345,"as signoff_a_8 on final_b_8: SIGNOFF FAIL, 25 passed; slack (setup -82.2 ps at SS on 10 endpoints from fab_wr_data_pc1, hold -3.0 ps at FF), electrical (10 pins over, worst 420 ps at SS), clocks (slew 60.7 ps at TT at pc0 fab_rd_tag[5], limit 60 ps); ir VSS 2.71%; power 174.7 mW; wire 767,469 um; make checks passed on both revisions"
