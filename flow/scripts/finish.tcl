@@ -150,10 +150,13 @@ puts "Final: [sta::max_slew_violation_count] pins over the slew limit"
 # only cell left to slow: revision A's -1.8 ps path at FF runs from an LVT scan flop through two RVT hold
 # buffers and an RVT inverter into an SRAM (final_a_6, runs/eco_3.rst). Since a register's own setup and hold
 # times change with the swap, it is slowed only while every data input keeps the setup guard and the register
-# hold guard below. Up to five rounds, each on the timing after the last.
+# hold guard below. In the kit's FF Liberty, SDFHx1 from LVT to RVT raises the hold time of SI by 1.8 to 3.4 ps
+# at clock slews up to 20 ps and the clock to QN delay by 5.8 ps; a guard of 10 ps kept revision B's last path,
+# -0.1 ps at FF from a scan flop whose own SI pin had 8.3 ps of hold (final_b_9), so the guard is 5 ps. Up to
+# five rounds, each on the timing after the last.
 set hold_margin 2.0
 set setup_guard 30.0
-set register_hold_guard 10.0
+set register_hold_guard 5.0
 proc register_may_slow {pin setup_guard hold_guard} {
   foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
     if {[get_property $other direction] ne "input" || [regexp {/CLK$} [get_full_name $other]]} {
