@@ -269,18 +269,23 @@ foreach {name layer} {clock_trunk_0_net M6 clock_trunk_1_net M7} {
 }
 puts "ECO: [llength $rerouted_trunks] trunk nets get the double width on their run layer alone"
 
-# Read the corners, the constraints of the built tree and the extracted wires
-# The routed stage's SPEF is read under the renamed nets' new names.
+# Read the corners, the extracted wires and the constraints of the built tree
+# The routed stage's SPEF is read under the renamed nets' new names. The wires are read before the
+# constraints, since the SDC picks each clock's port budget reference, the register nearest the mean arrival,
+# on the timing of the moment: read first, the constraints picked it on wires without resistance, and
+# revision B's reference reached 288.8 ps at SS on the extracted wires against a mean of 306.8 ps. Sign-off,
+# which reads the wires first, picked a register at the mean, and found setup 19 ps worse at clock gate
+# enables behind the fab_rd_ready_pc1 port than this stage's reading (signoff_b_6, runs/signoff_7.rst).
 source flow/scripts/timing.tcl
 read_corners
-read_built_constraints
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 puts "ECO: [rename_spef_nets $results/5_route.spef $results/5_2_eco_input.spef $renamed] nets renamed in the SPEF"
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_2_eco_input.spef
 }
+read_built_constraints
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 report_slack "Routed"
 
 # Keep the routed database where nothing needs repair

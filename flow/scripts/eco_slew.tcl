@@ -18,13 +18,14 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 source flow/scripts/timing.tcl
 read_corners
+# The wires before the constraints, so that the port budgets' reference is picked on them, as in the ECO
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_2_eco.spef
+}
 read_built_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_2_eco.spef
-}
 report_slack "ECO"
 
 # Count the pins over Liberty's slew limit and the drivers over their capacitance limit at both corners

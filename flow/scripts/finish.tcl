@@ -11,10 +11,11 @@ set block [ord::get_db_block]
 # judged on the ECO's extracted wires with a margin of 10 ps.
 source flow/scripts/timing.tcl
 read_corners
-read_built_constraints
+# The wires before the constraints, so that the port budgets' reference is picked on them, as in the ECO
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_3_slew.spef
 }
+read_built_constraints
 set swapped_gates 0
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 10] {
