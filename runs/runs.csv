@@ -125,3 +125,9 @@ final_a_10,aac946b,final,9.8,0.0,2.4,,,,,"finish.tcl on slew_a_6: 4 clock gates 
 final_b_8,aac946b,final,,,,,,,,"finish.tcl on slew_b_6: 9 clock gates and 310 path cells to SLVT, 12 cells slowed for hold, 10 pins over the slew limit; tests/tree_check.tcl: clk insertion 275.7 to 348.0 ps (PASS), skew 72.3 ps, port registers 37.2 ps, SLVT 2.8% of 112,758 cells"
 signoff_a_8,aac946b,signoff,9.8,,1.9,,0,15604.2,108742,"make signoff SIGNOFF_RECORD=--record on final_a_10 at 7 jobs beside signoff_b_5 and make checks, 33 minutes: SIGNOFF PASS, 28 passed; setup +9.8 ps (SS), hold +1.9 ps (TT), +2.4 ps (FF); worst slew 287.7 ps; ir VSS 2.62% (18.3 mV), VDD 2.25%; clock latency 313.0 ps, skew 48.6 ps, port skew 22.3 ps, clock slew 41.8 ps; power 173.3 mW; wire 718,072 um"
 signoff_b_5,aac946b,signoff,-82.2,,-3.0,,0,15637.0,109345,"as signoff_a_8 on final_b_8: SIGNOFF FAIL, 25 passed; slack (setup -82.2 ps at SS on 10 endpoints from fab_wr_data_pc1, hold -3.0 ps at FF), electrical (10 pins over, worst 420 ps at SS), clocks (slew 60.7 ps at TT at pc0 fab_rd_tag[5], limit 60 ps); ir VSS 2.71%; power 174.7 mW; wire 767,469 um; make checks passed on both revisions"
+slew_a_7,64dc810,slew,-27.2,-50.0,2.0,,0,15604.2,108742,"eco_slew.tcl of 64dc810 on eco_a_10: 15 pins over a limit, 5 endpoints under 5 ps of hold at FF, 0 clock sinks over 56 ps; net5524 split over 4 drivers; 5 hold buffers at the endpoints in one round; 111,010 nets routed again, 0 markers, 0 pins over after; clk insertion 288.4 to 339.2 ps, skew 50.7 ps, port registers 19.7 ps"
+slew_b_7,64dc810,slew,-56.6,-306.5,3.7,,0,15640.3,109389,"eco_slew.tcl of 64dc810 on eco_b_11: 480 endpoints under 5 ps of hold at FF, 1 clock sink over 56 ps (pc0 fab_rd_tag[5], 64.7 ps) given a leaf buffer; 857 hold buffers at the endpoints in three rounds (481, 307, 69 endpoints); 110,811 nets routed again, 0 markers; after: 0 pins over a limit, 0 clock sinks over 56 ps, hold +3.7 ps (FF); clk insertion 275.8 to 345.3 ps, skew 69.5 ps, port registers 32.9 ps"
+final_a_11,64dc810,final,8.3,0.0,2.0,,,,,"finish.tcl on slew_a_7: 4 clock gates and 47 path cells to SLVT, 4 cells slowed for hold, 0 pins over the slew limit; hold +3.3 ps (SS), +2.0 ps (FF); tests/tree_check.tcl: clk insertion 285.3 to 339.2 ps (PASS), skew 53.9 ps, port registers 20.8 ps, SLVT 2.4% of 112,655 cells"
+final_b_9,64dc810,final,5.1,0.0,-0.1,,,,,"finish.tcl on slew_b_7: 9 clock gates and 65 path cells to SLVT, 3 cells slowed for hold and 1 kept (a scan flop whose SI pin had 8.3 ps of hold, under the 10 ps guard), 0 pins over the slew limit; hold +4.5 ps (SS), -0.1 ps (FF) at pc1 return_beat[214]/SI; tests/tree_check.tcl: clk insertion 275.8 to 345.0 ps (PASS), skew 69.1 ps, port registers 34.6 ps, SLVT 2.5% of 112,802 cells"
+signoff_a_9,64dc810,signoff,8.3,,2.0,,0,15604.2,108742,"make signoff SIGNOFF_RECORD=--record on final_a_11 at 7 jobs beside signoff_b_6 and make checks, 28 minutes: SIGNOFF PASS, 28 passed; setup +8.3 ps (SS), hold +2.0 ps; worst slew 287.1 ps; ir VSS 2.62% (18.3 mV), VDD 2.25%; clock latency 313.0 ps, skew 48.5 ps, port skew 20.8 ps, clock slew 41.0 ps; power 173.3 mW; wire 718,003 um; make checks passed on both revisions"
+signoff_b_6,64dc810,signoff,-8.1,,-0.1,,0,15640.3,109389,"as signoff_a_9 on final_b_9: SIGNOFF FAIL on slack alone, 27 passed; setup -8.1 ps at SS at pc1's skid gate 3 and 1 enables from fab_rd_ready_pc1 (2 endpoints, 15.8 ps in all), where the flow read +10.8 ps (its port budget reference picked before the wires were read); hold -0.1 ps at FF at pc1 return_beat[214]/SI in both modes; electrical passes, worst slew 313.0 ps; clocks passes, clock slew 26.8 ps (60.7 ps in signoff_b_5), port skew 34.6 ps; ir VSS 2.71%, VDD 2.60%; power 174.5 mW; wire 756,416 um"
