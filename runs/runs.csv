@@ -131,3 +131,11 @@ final_a_11,64dc810,final,8.3,0.0,2.0,,,,,"finish.tcl on slew_a_7: 4 clock gates 
 final_b_9,64dc810,final,5.1,0.0,-0.1,,,,,"finish.tcl on slew_b_7: 9 clock gates and 65 path cells to SLVT, 3 cells slowed for hold and 1 kept (a scan flop whose SI pin had 8.3 ps of hold, under the 10 ps guard), 0 pins over the slew limit; hold +4.5 ps (SS), -0.1 ps (FF) at pc1 return_beat[214]/SI; tests/tree_check.tcl: clk insertion 275.8 to 345.0 ps (PASS), skew 69.1 ps, port registers 34.6 ps, SLVT 2.5% of 112,802 cells"
 signoff_a_9,64dc810,signoff,8.3,,2.0,,0,15604.2,108742,"make signoff SIGNOFF_RECORD=--record on final_a_11 at 7 jobs beside signoff_b_6 and make checks, 28 minutes: SIGNOFF PASS, 28 passed; setup +8.3 ps (SS), hold +2.0 ps; worst slew 287.1 ps; ir VSS 2.62% (18.3 mV), VDD 2.25%; clock latency 313.0 ps, skew 48.5 ps, port skew 20.8 ps, clock slew 41.0 ps; power 173.3 mW; wire 718,003 um; make checks passed on both revisions"
 signoff_b_6,64dc810,signoff,-8.1,,-0.1,,0,15640.3,109389,"as signoff_a_9 on final_b_9: SIGNOFF FAIL on slack alone, 27 passed; setup -8.1 ps at SS at pc1's skid gate 3 and 1 enables from fab_rd_ready_pc1 (2 endpoints, 15.8 ps in all), where the flow read +10.8 ps (its port budget reference picked before the wires were read); hold -0.1 ps at FF at pc1 return_beat[214]/SI in both modes; electrical passes, worst slew 313.0 ps; clocks passes, clock slew 26.8 ps (60.7 ps in signoff_b_5), port skew 34.6 ps; ir VSS 2.71%, VDD 2.60%; power 174.5 mW; wire 756,416 um"
+eco_a_11,115f78a,eco,-28.2,-54.4,-2.0,,0,15602.3,108735,"eco.tcl of 115f78a on route_a_10 (the wires read before the constraints) in make signoff: 3,232 hold buffers from the resizer; 40 driver clones for wide nets; 3,277 cells changed, 107,740 nets routed again, 0 markers; 1 pin over a limit after; clk insertion 288.1 to 338.9 ps, skew 50.8 ps, port registers 21.3 ps"
+eco_b_12,115f78a,eco,-18.8,-106.9,-21.4,,0,15568.6,108407,"eco.tcl of 115f78a on route_b_7: pc1's return gate strengthened; 2,641 hold buffers from the resizer (2,765 in eco_b_11); 31 driver clones; 2,701 cells changed, 108,002 nets routed again, 0 markers, 0 pins over; clk insertion 276.6 to 345.8 ps, skew 69.2 ps, port registers 36.1 ps; hold -21.4 ps at FF after routing"
+slew_a_8,115f78a,slew,-27.7,-52.3,3.2,,0,15604.3,108747,"eco_slew.tcl on eco_a_11: 1 pin over a limit, 6 hold endpoints under 5 ps, 0 slow clock sinks; net5524 split; 6 hold buffers at the endpoints; 111,015 nets routed again, 0 markers; after: 0 pins over, 0 hold endpoints under 0 ps; clk insertion 288.9 to 339.4 ps, skew 50.5 ps"
+slew_b_8,115f78a,slew,-22.4,-118.5,3.6,,0,15599.1,108824,"eco_slew.tcl on eco_b_12: 296 hold endpoints under 5 ps (480 in slew_b_7), 1 slow clock sink (pc0 fab_rd_tag[5]) given a leaf buffer; 416 hold buffers at the endpoints in three rounds; 110,687 nets routed again, 0 markers; after: 0 pins over, 0 clock sinks over 56 ps; clk insertion 277.1 to 345.1 ps, skew 67.9 ps, port registers 31.1 ps"
+final_a_12,115f78a,final,5.0,0.0,2.2,,,,,"finish.tcl of 802206d/115f78a on slew_a_8: 4 clock gates and 43 path cells to SLVT, 4 cells slowed for hold, 0 kept; hold +3.8 ps (SS), +2.2 ps (FF); tests/tree_check.tcl: clk insertion 285.3 to 339.4 ps (PASS), skew 54.0 ps, port registers 21.7 ps, SLVT 2.4% of 112,660 cells, utilization 50.7%"
+final_b_10,115f78a,final,5.8,0.0,2.0,,,,,"finish.tcl on slew_b_8: 8 clock gates and 19 path cells to SLVT, 17 cells slowed for hold, 0 kept; hold +3.0 ps (SS), +2.0 ps (FF); tests/tree_check.tcl: clk insertion 277.1 to 343.7 ps (PASS), skew 66.5 ps, port registers 29.3 ps, SLVT 2.5% of 112,237 cells, utilization 54.0%"
+signoff_a_10,115f78a,signoff,5.0,,2.2,,0,15604.3,108747,"make signoff SIGNOFF_RECORD=--record on final_a_12 at 7 jobs beside signoff_b_7 and make checks, 27 minutes: SIGNOFF PASS, 28 passed; setup +5.0 ps (SS), hold +2.9 ps (TT), +2.2 ps (FF); worst slew 291.5 ps; ir VSS 2.62% (18.3 mV), VDD 2.25%; clock latency 313.0 ps, skew 49.4 ps, port skew 21.9 ps, clock slew 41.1 ps; power 173.3 mW; wire 718,008 um; make checks passed on both revisions"
+signoff_b_7,115f78a,signoff,5.8,,1.4,,0,15599.1,108824,"as signoff_a_10 on final_b_10, 27 minutes: SIGNOFF PASS, 28 passed; setup +5.8 ps (SS), hold +1.4 ps (TT), +2.0 ps (FF); worst slew 308.6 ps; ir VSS 2.71% (18.9 mV), VDD 2.60%; clock latency 306.5 ps, skew 70.7 ps, port skew 30.3 ps, clock slew 27.5 ps; power 174.1 mW; wire 749,207 um"

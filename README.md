@@ -11,25 +11,29 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ![Revision B routed](doc/images/routed_b.png)
 
-Revision A above (`final_a_8`) and revision B below (`final_b_5`), both of the signed-off build: the final
+Revision A above (`final_a_12`) and revision B below (`final_b_10`), both of the signed-off build: the final
 stage's pictures without the grid and the fillers, reduced to 64 colours as `make images` does.
 
 ## Status
 
-**Both levels read SIGNOFF PASS** (`signoff_a_6`, `signoff_b_4`): every check of the sign-off command passed
-on both revisions, timing in every mode and corner, slew, IR drop, DRC and LVS included. The figures below
-come from one clean build of both revisions on this machine, with the stage scripts of commit 35786d3, and
-from `make signoff SIGNOFF_RECORD=--record` on it (`runs/signoff_6.rst`).
+**Both levels read SIGNOFF PASS** (`signoff_a_10`, `signoff_b_7`): every check of the sign-off command passed
+on both revisions, timing in every mode and corner, slew, clock slew, IR drop, DRC and LVS included, and every
+own check of `make checks` passed, the clock insertion delay included. `signoff/pending` holds no row.
 
-One target of the plan is still missed, and it is an own check, not one of sign-off's: the clock insertion
-delay, 353.9 ps (A) and 362.6 ps (B) against 350 ps at SS (`tests/tree_check.tcl`). Both stand in
-`signoff/pending` with their figures.
+The figures below come from `make signoff SIGNOFF_RECORD=--record` with the stage scripts of commit 115f78a
+(`runs/signoff_7.rst`). That run ran the ECO, the slew stage, the final stage, the views, both sign-off runs
+and `make checks`; the stages from synthesis to the routed databases (`route_a_10`, `route_b_7`) it found up
+to date in a build folder seeded from a second work tree, where they were made by the same `make` rules from
+the same scripts at seven threads. The head's scripts have not yet been run from the netlist in one `make
+signoff`; the last such run is of commit 35786d3 (`runs/signoff_6.rst`), which missed the insertion delay.
 
-The repository's head holds two script changes made after that build, which have not been through sign-off
-(`runs/tree_root.rst`): the clock tap now drives the tree builder's first stage itself (commit 0e92bc4), which
-brought the trees to 339.1 ps (A, `eco_a_10`) and 345.1 ps (B, `final_b_7`) but left revision B 22.0 ps
-short of hold at FF; and the slew stage dates a copied database (commit 6c9bd0e). A stronger rule for late
-clock gates tried on top of them made revision B's tree worse (skew 90.2 ps, `eco_b_10`) and is reverted.
+Since that build: the clock tap drives the tree builder's first stage (0e92bc4, `runs/tree_root.rst`); the
+slew stage repairs hold on the ECO's routed wires with buffers at the endpoints and gives a leaf buffer to a
+clock sink over 56 ps of slew at SS (aac946b, 6da21bb, 64dc810); the final stage may slow a register whose
+inputs keep 5 ps of hold (802206d); and the ECO, slew and final stages read the extracted wires before the
+constraints (115f78a), since the SDC picks the port budgets' reference register when it is read, and read
+first it picked one 18 ps early at SS on revision B, so that the flow read +10.8 ps where sign-off read
+-8.1 ps (`signoff_b_6`).
 
 Timing in the flow is at the slow corner for setup and at the slow and fast corners for hold; sign-off times
 every mode and corner. Each figure comes from the run named in the last column, recorded in `runs/runs.csv`
@@ -37,23 +41,23 @@ and a note for each.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +5.8 ps, hold +0.5 ps, both modes; sign-off `slack` passes | met: setup +6.8 ps, hold +2.1 ps; sign-off `slack` passes | `signoff_a_6`; `signoff_b_4` |
-| Clock insertion delay at most 350 ps at SS | 295.7 to 353.9 ps (missed by 3.9 ps) | 287.8 to 362.6 ps (missed by 12.6 ps) | `tests/tree_check.tcl` on `final_a_8`, `final_b_5` |
-| Clock skew at most 80 ps | 58.2 ps | 74.8 ps | as above |
-| Port registers within 45 ps of the mean arrival | 21.5 ps; sign-off `clocks` passes | 31.9 ps; sign-off `clocks` passes | as above; `signoff_a_6`, `signoff_b_4` |
-| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.8% final | 46.8% at the floorplan, 47.6% placed, 53.8% final | `place_a_9`, `place_b_8`, `tests/tree_check.tcl` on `final_a_8`, `final_b_5` |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +5.0 ps, hold +2.2 ps (+2.9 ps at TT), both modes; sign-off `slack` passes | met: setup +5.8 ps, hold +1.4 ps (TT); sign-off `slack` passes | `signoff_a_10`; `signoff_b_7` |
+| Clock insertion delay at most 350 ps at SS | met: 285.3 to 339.4 ps | met: 277.1 to 343.7 ps | `tests/tree_check.tcl` on `final_a_12`, `final_b_10` |
+| Clock skew at most 80 ps | 54.0 ps | 66.5 ps | as above |
+| Port registers within 45 ps of the mean arrival | 21.7 ps; sign-off `clocks` passes | 29.3 ps; sign-off `clocks` passes | as above; `signoff_a_10`, `signoff_b_7` |
+| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.7% final | 46.8% at the floorplan, 47.6% placed, 54.0% final | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` on `final_a_12`, `final_b_10` |
 | Outline about 2:1, revision B 5% narrower | 273.9 x 142.6 um die | 260.1 x 142.6 um die | `place_a_9`, `place_b_8` |
-| SLVT at most 25% of cells | 2.4% of 113,157 cells | 2.6% of 111,316 cells | `tests/tree_check.tcl` on `final_a_8`, `final_b_5` |
-| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis, 109,244 placed after the ECO | same netlist; 107,903 | `signoff_a_6`; `signoff_b_4` |
+| SLVT at most 25% of cells | 2.4% of 112,660 cells | 2.5% of 112,237 cells | `tests/tree_check.tcl` on `final_a_12`, `final_b_10` |
+| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis, 108,747 placed after the slew stage | same netlist; 108,824 | `signoff_a_10`; `signoff_b_7` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
-| Routing on M1 to M7 with no violation | met: 0 router markers; sign-off `routing` passes | met | `eco_a_8`, `signoff_a_6`; `slew_b_3`, `signoff_b_4` |
-| Slew within Liberty's 320 ps | met: worst 293.1 ps; sign-off `electrical` passes | met: worst 294.1 ps | `signoff_a_6`; `signoff_b_4` |
-| Clock slew at most 60 ps (sign-off's limit) | 41.0 ps | 58.6 ps | `signoff_a_6`; `signoff_b_4` |
-| Static IR drop within 3% per rail at TT | met: VSS 2.62% (18.3 mV), VDD 2.25% | met: VSS 2.71% (18.9 mV), VDD 2.60% | `signoff_a_6`; `signoff_b_4` |
-| DRC and LVS | met: sign-off `drc` and `lvs` pass | met | `signoff_a_6`; `signoff_b_4` |
-| Power at TT | 173.6 mW | 173.8 mW | `signoff_a_6`; `signoff_b_4` |
-| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_8` and `final_b_5` |
+| Routing on M1 to M7 with no violation | met: 0 router markers; sign-off `routing` passes | met | `slew_a_8`, `signoff_a_10`; `slew_b_8`, `signoff_b_7` |
+| Slew within Liberty's 320 ps | met: worst 291.5 ps; sign-off `electrical` passes | met: worst 308.6 ps | `signoff_a_10`; `signoff_b_7` |
+| Clock slew at most 60 ps (sign-off's limit) | 41.1 ps | 27.5 ps | `signoff_a_10`; `signoff_b_7` |
+| Static IR drop within 3% per rail at TT | met: VSS 2.62% (18.3 mV), VDD 2.25% | met: VSS 2.71% (18.9 mV), VDD 2.60% | `signoff_a_10`; `signoff_b_7` |
+| DRC and LVS | met: sign-off `drc` and `lvs` pass | met | `signoff_a_10`; `signoff_b_7` |
+| Power at TT | 173.3 mW | 174.1 mW | `signoff_a_10`; `signoff_b_7` |
+| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_12` and `final_b_10` |
 
 What is closed:
 
@@ -62,29 +66,28 @@ What is closed:
   100%, branches 97.7%; mutants 100% and 95% in control logic).
 - Synthesis (87,058 cells), both floorplans and placements, scan in 16 chains, both clock trees and routes,
   the ECO, the slew stage, fill, GDS and hand-off views of both revisions, each with no router marker.
-- Sign-off of both levels: SIGNOFF PASS on `signoff_a_6` and `signoff_b_4`, with `signoff/pending` holding no
-  row of the command's checks.
-- `make signoff` ran on this build: it found the stages built by the same `make` rules in the same build
-  folder, and ran both sign-off runs and `make checks`. On this machine the stages from the netlist to the
-  views take about two hours and twenty minutes with both revisions side by side, and the two sign-off runs
-  31 minutes (`runs/signoff_6.rst`).
+- Sign-off of both levels: SIGNOFF PASS on `signoff_a_10` and `signoff_b_7`, with `signoff/pending` empty.
+- `make signoff` ran on this build (`runs/signoff_7.rst`): it found synthesis to routing up to date, ran the
+  ECO, slew and final stages, the views, both sign-off runs and `make checks`, in about 1 hour 55 minutes
+  with both revisions side by side; the two sign-off runs took 27 minutes. From the netlist the stages take
+  about two and a half hours on this machine (`runs/signoff_6.rst`).
 - The own checks: four-state reset, pin comparison between the revisions, scan shift through every chain, the
   floorplan check of each revision and the tree check of a finished revision. Each has been seen to fail on a
   bad input (`runs/checks_2.rst`, `runs/checks_3.rst`, `runs/checks_4.rst`). On this build all pass on both
-  revisions but the clock insertion delay.
+  revisions, the clock insertion delay included.
 - RTL freeze, and coverage in CI.
 
-What is open (each own-check miss stands in `signoff/pending` with its figure):
+What is open:
 
-- The clock insertion delay of both revisions: 353.9 ps (A) and 362.6 ps (B) against the plan's 350 ps. With
-  the head's scripts (the tap driving the builder's first stage, 0e92bc4) the trees meet it at the flow's
-  figures, 339.1 ps on revision A's ECO (`eco_a_10`) and 345.1 ps on revision B's final stage
-  (`final_b_7`), but revision B then misses hold at FF by 22.0 ps: the ECO strengthened pc1's return gate
-  and repaired hold before routing, and the routing moved that gate's clock. Revision A on the head's scripts
-  passes the tree check (339.6 ps, `final_a_9`) and read SIGNOFF PASS in a `signoff run` by hand outside
-  `make signoff` (`signoff_a_7`); revision B on them is not signed off (`runs/tree_root.rst`).
-- Revision B's clock slew reads 58.6 ps at TT against sign-off's 60 ps, 1.4 ps of margin
-  (`signoff_b_4`).
+- The head's scripts have not been run from the netlist in one `make signoff`: the routed databases of this
+  build come from a second work tree (the same rules and scripts at seven threads). A rebuild from a clean
+  checkout is the next run.
+- The slew stage's hold round and leaf buffer rule have been seen to act on revision B (296 hold endpoints,
+  one clock sink) and on revision A (6 hold endpoints); no probe has fed them a bad input of their own.
+- `flow/scripts/views.tcl` still reads its SDC before the wires, as the three stages did before 115f78a; what
+  that changes in the hand-off Liberty views was not measured.
+- Revision B's worst data slew is 308.6 ps at SS against 320 ps (`signoff_b_7`), and its setup and hold
+  margins at sign-off are 5.8 ps and 1.4 ps.
 - The detailed router gave different slack on this machine than on the earlier one from the same global
   routes (revision A's route -25.2 ps against -3.4 ps), so a rebuild elsewhere can land on other figures; the
   ECO and the final stage brought both builds to positive slack.
