@@ -20,6 +20,16 @@ foreach file $liberty_files {
   read_liberty [expr {[string match *fake* $file] ? $file : [string map [list _SS_ _${corner}_] $file]}]
 }
 
+# Read the parasitics, extracted once in the slow session
+# They are read before the constraints, since the constraints pick each port budget's reference register from
+# the clock arrivals when they are read, and those arrivals need the wires.
+if {$corner eq "SS"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/[$block getName].spef
+  puts "Wrote $views/[$block getName].spef"
+}
+read_spef $views/[$block getName].spef
+
 # Read the functional constraints without the input driver
 # The driving cell would be counted into every arc of the timing model, so the integrator's own driver
 # applies instead.
@@ -38,14 +48,6 @@ puts $target [join $sdc_lines "\n"]
 close $target
 set ::clock_tree_built 1
 read_sdc $view_sdc
-
-# Read the parasitics, extracted once in the slow session
-if {$corner eq "SS"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/[$block getName].spef
-  puts "Wrote $views/[$block getName].spef"
-}
-read_spef $views/[$block getName].spef
 
 # Write the timing model
 write_timing_model -library_name [$block getName]_$corner -cell_name [$block getName] $views/[$block getName]_$corner.lib
