@@ -8,7 +8,7 @@ OPENROAD_RUN = openroad -exit -no_init -threads $(NUM_CORES)
 
 
 .PHONY: checks
-.PHONY: all test test-bench test-place test-early-a test-early-b test-floorplan-a test-floorplan-b signoff
+.PHONY: all test test-bench test-counters test-place test-early-a test-early-b test-floorplan-a test-floorplan-b signoff
 
 all: synth
 
@@ -20,11 +20,15 @@ include model/murphi/model.mk
 # Run the CI checks
 # Keep going past a failed step, so that one run shows every failure.
 test:
-	$(MAKE) --keep-going test-bench test-early-a test-early-b test-floorplan-a test-floorplan-b
+	$(MAKE) --keep-going test-bench test-counters test-early-a test-early-b test-floorplan-a test-floorplan-b
 
 # Check the lock, the design description, the testbench, its coverage and its mutants
 test-bench:
 	signoff run signoff/penticton_ecc.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_ARGS) --out build/signoff/test_bench
+
+# Count across every bit of the ten event counters, which no run of the full bench reaches
+test-counters:
+	bash tests/counter_span.sh
 
 # Place both revisions side by side, four threads each
 test-place: synth

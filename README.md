@@ -72,9 +72,9 @@ What is closed:
   with both revisions side by side; the two sign-off runs took 27 minutes. From the netlist the stages take
   about two and a half hours on this machine (`runs/signoff_6.rst`).
 - The own checks: four-state reset, pin comparison between the revisions, scan shift through every chain, the
-  floorplan check of each revision and the tree check of a finished revision. Each has been seen to fail on a
-  bad input (`runs/checks_2.rst`, `runs/checks_3.rst`, `runs/checks_4.rst`). On this build all pass on both
-  revisions, the clock insertion delay included.
+  floorplan check of each revision and the tree check of a finished revision, and in CI the counter span check
+  of the register core. Each has been seen to fail on a bad input (`runs/checks_2.rst` to `runs/checks_5.rst`).
+  On this build all pass on both revisions, the clock insertion delay included.
 - RTL freeze, and coverage in CI.
 
 What is open:
@@ -97,8 +97,11 @@ What is open:
   (the ECO feeds those rails and adds the macro straps).
 - `make signoff` records each script's checksum when it starts, so a stage script committed while it runs
   makes a later `make` run that stage again.
-- One mutant survives the bench: bit 28 of a saturating 32-bit counter stuck at 0. No run of bench length
-  reaches 2^28 events, and the counters cannot be preset through the register port. Both bars pass.
+- One mutant survives sign-off's draw: bit 28 of a saturating 32-bit event counter stuck at 0. No run of the
+  design's bench reaches 2^28 events, and the register port cannot preset a counter. The own counter span
+  check (`tests/counter_span.sh`, in `make test`) presets each counter of the register core below every power
+  of two and catches that mutant and three other broken copies (`runs/checks_5.rst`), but sign-off counts only
+  benches of the whole design, so its draw still lists the survivor. Both bars pass.
 - No bench run tests the scheduler's rule on writes to an address with a read outstanding, because the block
   sees no addresses. The protocol model covers it (`make model`).
 
@@ -127,7 +130,7 @@ You need these on the machine. `.ci/run` installs `make`, `jq` and GNU `time` an
 
 | Command | What it does | Time on 15 cores |
 |---|---|---|
-| `make test` | CI: lock, design description, bench, coverage and mutants, synthesis, placement of both revisions, `signoff --early` and the floorplan check on each | about 50 minutes |
+| `make test` | CI: lock, design description, bench, coverage and mutants, the counter span check, synthesis, placement of both revisions, `signoff --early` and the floorplan check on each | about 50 minutes |
 | `make model` | Both Murphi models and their rule-dropped variants | a few minutes |
 | `make checks` | The own checks: four-state reset, pin comparison, scan shift and the scan shift check on a faulty copy, floorplan and tree check of each revision | about 20 minutes at `NUM_CORES=2` |
 | `make images` | Copies each revision's final picture into `doc/images/`, reduced to 64 colours | seconds |
