@@ -82,10 +82,11 @@ What is open:
 - The head's scripts have not been run from the netlist in one `make signoff`: the routed databases of this
   build come from a second work tree (the same rules and scripts at seven threads). A rebuild from a clean
   checkout is the next run.
-- The slew stage's hold round and leaf buffer rule have been seen to act on revision B (296 hold endpoints,
-  one clock sink) and on revision A (6 hold endpoints); no probe has fed them a bad input of their own.
-- `flow/scripts/views.tcl` still reads its SDC before the wires, as the three stages did before 115f78a; what
-  that changes in the hand-off Liberty views was not measured.
+- The slew stage's finders have been fed bad inputs of their own (`flow/probes/slew_rules.tcl`,
+  `runs/probes_1.rst`): a loaded data net, a late capture clock and a loaded clock leaf net on revision A's
+  slew-stage database were each named by their rule. The repairs that those finders feed (leaf buffer, endpoint
+  hold buffers) have acted only on the stage's real inputs (296 hold endpoints and one clock sink on revision
+  B, 6 hold endpoints on revision A), not on a probe's.
 - Revision B's worst data slew is 308.6 ps at SS against 320 ps (`signoff_b_7`), and its setup and hold
   margins at sign-off are 5.8 ps and 1.4 ps.
 - The detailed router gave different slack on this machine than on the earlier one from the same global
