@@ -139,3 +139,22 @@ final_a_12,115f78a,final,5.0,0.0,2.2,,,,,"finish.tcl of 802206d/115f78a on slew_
 final_b_10,115f78a,final,5.8,0.0,2.0,,,,,"finish.tcl on slew_b_8: 8 clock gates and 19 path cells to SLVT, 17 cells slowed for hold, 0 kept; hold +3.0 ps (SS), +2.0 ps (FF); tests/tree_check.tcl: clk insertion 277.1 to 343.7 ps (PASS), skew 66.5 ps, port registers 29.3 ps, SLVT 2.5% of 112,237 cells, utilization 54.0%"
 signoff_a_10,115f78a,signoff,5.0,,2.2,,0,15604.3,108747,"make signoff SIGNOFF_RECORD=--record on final_a_12 at 7 jobs beside signoff_b_7 and make checks, 27 minutes: SIGNOFF PASS, 28 passed; setup +5.0 ps (SS), hold +2.9 ps (TT), +2.2 ps (FF); worst slew 291.5 ps; ir VSS 2.62% (18.3 mV), VDD 2.25%; clock latency 313.0 ps, skew 49.4 ps, port skew 21.9 ps, clock slew 41.1 ps; power 173.3 mW; wire 718,008 um; make checks passed on both revisions"
 signoff_b_7,115f78a,signoff,5.8,,1.4,,0,15599.1,108824,"as signoff_a_10 on final_b_10, 27 minutes: SIGNOFF PASS, 28 passed; setup +5.8 ps (SS), hold +1.4 ps (TT), +2.0 ps (FF); worst slew 308.6 ps; ir VSS 2.71% (18.9 mV), VDD 2.60%; clock latency 306.5 ps, skew 70.7 ps, port skew 30.3 ps, clock slew 27.5 ps; power 174.1 mW; wire 749,207 um"
+synth_5,400e866,synth,,,,,,12088.5,87074,"make signoff from an empty build folder (scripts of 400e866, the head's stage scripts): the same netlist as synth_4 apart from the source paths in its attributes"
+place_a_10,400e866,place,2.8,0.0,10.6,,,13856.7,89264,"in make signoff beside place_b_9 at 7 threads: repeats place_a_9; starting utilization 43.9%, placed 44.7%"
+place_b_9,400e866,place,3.2,0.0,9.2,,,13848.3,89276,"beside place_a_10: repeats place_b_8; starting utilization 46.8%, placed 47.6%"
+cts_a_10,400e866,cts,-16.8,-51.2,1.7,,,15336.7,105243,"476 delay buffers, 12,999 hold buffers; after repair repeats cts_a_9; tree before repair: clk insertion 324.3 to 373.0 ps, skew 48.7 ps, port registers 20.4 ps"
+cts_b_9,400e866,cts,-27.4,-201.8,-0.2,,,15287.2,104675,"420 delay buffers, 12,465 hold buffers; after repair repeats cts_b_8; tree before repair: clk insertion 300.8 to 367.3 ps, skew 66.5 ps, port registers 35.8 ps"
+grt_a_11,400e866,global route,0.3,0.0,-5.2,0,,,,"on cts_a_10: second routes 897,077 um (grt_a_10: 897,102), no overflow; setup +0.3 ps against +0.1 ps in grt_a_10"
+grt_b_8,400e866,global route,0.5,0.0,-23.9,0,,,,"on cts_b_9: repeats grt_b_7, second routes 928,246 um, no overflow"
+route_a_11,400e866,detailed route,-6.9,-7.0,-13.6,0,0,15358.8,105465,"route.tcl on grt_a_11: 0 markers; extracted: clk insertion 291.8 to 340.2 ps, skew 48.4 ps, port registers 19.9 ps; setup -6.9 ps against -21.8 ps in route_a_10"
+route_b_8,400e866,detailed route,-7.4,-32.8,-24.9,0,0,15369.7,105722,"route.tcl on grt_b_8: 0 markers; extracted: clk insertion 288.2 to 371.6 ps, skew 83.5 ps, port registers 35.1 ps; setup -7.4 ps against -9.5 ps in route_b_7"
+eco_a_12,400e866,eco,-22.7,-45.1,-2.1,,0,15601.2,108716,"eco.tcl on route_a_11: 3,205 hold buffers from the resizer; 43 driver clones; 3,253 cells changed, 107,745 nets routed again, 0 markers; 0 pins over a limit after; clk insertion 288.4 to 339.2 ps, skew 50.8 ps, port registers 19.2 ps"
+eco_b_13,400e866,eco,-16.5,-84.6,-22.1,,0,15571.5,108450,"eco.tcl on route_b_8: pc1's return gate strengthened; 2,684 hold buffers from the resizer; 31 driver clones; 2,743 cells changed, 108,002 nets routed again, 0 markers; 25 pins over a limit after (eco_b_12: 0); clk insertion 275.9 to 346.3 ps, skew 70.4 ps, port registers 33.7 ps"
+slew_a_9,400e866,slew,-18.6,-39.6,5.0,,0,15601.8,108725,"eco_slew.tcl on eco_a_12: 0 pins over, 9 hold endpoints under 5 ps, 0 slow clock sinks; 9 hold buffers at the endpoints in one round; 110,996 nets routed again, 0 markers; after: 0 pins over, 0 hold endpoints under 0 ps; clk insertion 289.6 to 338.9 ps, skew 49.4 ps"
+slew_b_9,400e866,slew,-14.6,-64.4,1.8,,0,15607.4,108928,"eco_slew.tcl on eco_b_13: 25 pins over (scan_enable_leaf_182_net split over 4 drivers), 333 hold endpoints under 5 ps, 1 slow clock sink (pc0 fab_rd_tag[5]) given a leaf buffer; 470 hold buffers at the endpoints in four rounds (334, 122, 14, 0); 110,730 nets routed again, 0 markers; after: 0 pins over, 0 clock sinks over 56 ps; clk insertion 276.1 to 346.7 ps, skew 70.6 ps, port registers 32.7 ps"
+final_a_13,400e866,final,5.2,0.0,2.3,,,,,"finish.tcl on slew_a_9: 4 clock gates and 56 path cells to SLVT, 7 cells slowed for hold, 0 kept; hold +2.5 ps (SS), +2.3 ps (FF); tests/tree_check.tcl: clk insertion 287.3 to 338.9 ps (PASS), skew 51.6 ps, port registers 21.0 ps, SLVT 2.5% of 112,638 cells, utilization 50.7%"
+final_b_11,400e866,final,5.3,0.0,2.2,,,,,"finish.tcl on slew_b_9: 8 clock gates and 52 path cells to SLVT, 9 cells slowed for hold, 0 kept; hold +4.8 ps (SS), +2.2 ps (FF); tests/tree_check.tcl: clk insertion 276.1 to 344.7 ps (PASS), skew 68.6 ps, port registers 30.9 ps, SLVT 2.5% of 112,341 cells, utilization 54.0%"
+views_a_3,400e866,views,,,,,,,,"views.tcl of 400e866 (the wires before the constraints) on final_a_13: LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF, one session a corner"
+views_b_2,400e866,views,,,,,,,,"as views_a_3 on final_b_11"
+signoff_a_11,400e866,signoff,5.2,,1.6,,0,15601.8,108725,"make signoff SIGNOFF_RECORD=--record from an empty build folder, 3 hours 6 minutes in all; signoff run at 7 jobs beside signoff_b_8 and make checks, 25 minutes: SIGNOFF PASS, 28 passed; setup +5.2 ps (SS), hold +1.6 ps (TT), +2.3 ps (FF), +2.5 ps (SS); worst slew 296.8 ps (FF); ir VSS 2.62% (18.3 mV), VDD 2.25%; clock latency 312.9 ps, skew 46.6 ps, port skew 21.4 ps, clock slew 30.9 ps; power 173.3 mW; wire 717,934 um; make checks passed on both revisions"
+signoff_b_8,400e866,signoff,5.3,,2.2,,0,15607.4,108928,"as signoff_a_11 on final_b_11, 25 minutes: SIGNOFF PASS, 28 passed; setup +5.3 ps (SS), hold +2.2 ps (FF), +4.3 ps (TT), +4.8 ps (SS); worst slew 293.7 ps (SS); ir VSS 2.71% (18.9 mV), VDD 2.60%; clock latency 307.0 ps, skew 72.1 ps, port skew 30.9 ps, clock slew 28.1 ps; power 174.1 mW; wire 749,371 um"
