@@ -29,9 +29,13 @@ the revisions apart; rename the cell of one of them if both outlines meet in one
    * - ``penticton_ecc.spef``
      - Parasitics extracted from the routed wires with the platform's rules, which serve every corner
    * - ``penticton_ecc_func.sdc``, ``penticton_ecc_shift.sdc``
-     - Constraints of the functional and the shift mode
+     - The project's constraints of the functional and the shift mode, as the block was closed against them.
+       They source the sign-off command's SDC helpers (``/opt/signoff/sdc.tcl``), which pick each port
+       budget's reference register from the clock arrivals when the file is read
    * - ``penticton_ecc_SS.sdc`` and the others
-     - The functional constraints that each timing model was written from, without ``set_driving_cell``
+     - The functional constraints that each timing model was written from, without ``set_driving_cell``, as
+       the timer wrote them back at that corner: each port delay names its picked reference register as its
+       ``-reference_pin``, and the file sources no helper, so it reads in any timer
 
 The timing models are written from constraints without a driving cell on the inputs, so that the model's arcs
 do not count the port driver, and the driver at your level applies instead.

@@ -35,7 +35,7 @@ $(BUILD_DIR)/$(level_$(1))/5_route.odb: $(call checksums,$(BUILD_DIR)/$(level_$(
 
 $(BUILD_DIR)/$(level_$(1))/5_2_eco.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_route.odb \
   flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/eco.tcl \
-  flow/scripts/split.tcl)
+  flow/scripts/split.tcl flow/scripts/net_names.tcl)
 	$(call run_backend_stage,$(1),eco,5_2_eco)
 
 $(BUILD_DIR)/$(level_$(1))/5_3_slew.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_2_eco.odb \

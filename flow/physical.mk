@@ -32,7 +32,7 @@ define run_stage
 	@echo "Revision $(1): $(2)"
 	@$(call openroad_run,$(1)) flow/scripts/$(2).tcl > $(BUILD_DIR)/$(level_$(1))/logs/$(3).log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(level_$(1))/logs/$(3).log; exit 1; }
-	@grep -E "^(Wrote|Placed|Starting|Die|Every|Scan|  chain|V[DS][DS]:)" $(BUILD_DIR)/$(level_$(1))/logs/$(3).log || true
+	@grep -E "^(Wrote|Placed|Starting|Die|Every|Scan|  chain|V[DS][DS]:|Renamed|Fed)" $(BUILD_DIR)/$(level_$(1))/logs/$(3).log || true
 endef
 
 # Stages of one revision
@@ -47,7 +47,7 @@ $(BUILD_DIR)/$(level_$(1))/2_2_macros.odb: $(call checksums,$(BUILD_DIR)/$(level
 	$(call run_stage,$(1),macros,2_2_macros)
 
 $(BUILD_DIR)/$(level_$(1))/2_4_pdn.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/2_3_pins.odb \
-  flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/pdn.tcl)
+  flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/pdn.tcl flow/scripts/pdn_feed.tcl)
 	$(call run_stage,$(1),pdn,2_4_pdn)
 
 $(BUILD_DIR)/$(level_$(1))/2_5_taps.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/2_4_pdn.odb \
@@ -56,7 +56,7 @@ $(BUILD_DIR)/$(level_$(1))/2_5_taps.odb: $(call checksums,$(BUILD_DIR)/$(level_$
 
 $(BUILD_DIR)/$(level_$(1))/3_place.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/2_5_taps.odb \
   flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/place.tcl \
-  flow/scripts/scan_stitch.tcl)
+  flow/scripts/scan_stitch.tcl flow/scripts/net_names.tcl)
 	$(call run_stage,$(1),place,3_place)
 
 signoff/power_sources_$(1).toml: $(call checksums,$(BUILD_DIR)/$(level_$(1))/2_5_taps.odb \

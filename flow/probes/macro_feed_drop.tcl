@@ -1,4 +1,6 @@
-# Probe: static drop of the macros' power alone, with and without the ECO's M6 feed straps over the check-bit macros
+# Probe: static drop of the macros' power alone, with and without the M6 feed straps over the check-bit macros
+# (flow/scripts/pdn_feed.tcl). The straps stood in the ECO stage when this probe was run; a final database built
+# since they moved into the power grid stage already holds them, so TAG=before no longer reads a grid without.
 # Not a check. Run from the repository with REVISION, TAG (before, after, or reach with REACH in um) and BUILD_DIR
 # set; after adds the straps over the macros alone, reach runs them on towards the core's middle. It reads the final
 # database, gives each macro its power limit and every other cell none, feeds each rail at the points of
@@ -9,7 +11,7 @@
 source flow/scripts/setup.tcl
 read_db $results/6_final.odb
 foreach f $liberty_files { read_liberty $f }
-set text [read [open flow/scripts/eco.tcl]]
+set text [read [open flow/scripts/pdn_feed.tcl]]
 regexp "\nproc feed_small_macros \{.*?\n\}\n" $text body
 eval $body
 set block [ord::get_db_block]

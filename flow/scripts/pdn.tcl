@@ -35,6 +35,11 @@ add_pdn_connect -grid macros -layers {M5 M6}
 # Build the grid
 pdngen
 
+# Feed the rails that the macro halos cut off and the check-bit macros
+source flow/scripts/pdn_feed.tcl
+puts "Fed [feed_cut_rails] rail crossings"
+puts "Fed [feed_small_macros fakeram7_64x28 21600] M6 straps over the check-bit macros"
+
 # Save the grid
 write_db $results/2_4_pdn.odb
 puts "Wrote $results/2_4_pdn.odb"

@@ -94,6 +94,10 @@ puts [format "Placed: %d cells, %.1f um2, utilization %.1f%%, SLVT %.1f%% of cel
 # Connect the supplies of the cells that placement added
 global_connect
 
+# Rename the nets that repair named like their buffers
+source flow/scripts/net_names.tcl
+puts "Renamed [dict size [rename_instance_nets]] nets that shared an instance's name"
+
 # Save the placement
 write_db $results/3_place.odb
 puts "Wrote $results/3_place.odb"

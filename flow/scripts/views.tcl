@@ -41,13 +41,39 @@ foreach line [split [read $source] "\n"] {
   }
 }
 close $source
-set view_sdc $views/penticton_ecc_$corner.sdc
-set target [open $view_sdc w]
+set source_sdc $results/7_views_func_$corner.sdc
+set target [open $source_sdc w]
 puts $target "# Written by flow/scripts/views.tcl from flow/constraints/func.sdc, without set_driving_cell"
 puts $target [join $sdc_lines "\n"]
 close $target
 set ::clock_tree_built 1
-read_sdc $view_sdc
+read_sdc $source_sdc
+
+# Write the constraints that the model is written from, resolved
+# The project's constraints source the sign-off command's helpers, which pick each port budget's reference
+# register from the clock arrivals. The view's SDC is written back by the timer, with the picked register as
+# each delay's reference pin and no helper, so that it reads anywhere. Read back, it gives the same worst
+# setup and hold slack as the constraints that it came from (flow/probes/views_sdc.tcl, runs/probes_2.rst).
+proc helper_lines {file} {
+  set found {}
+  set source [open $file]
+  set number 0
+  foreach line [split [read $source] "\n"] {
+    incr number
+    if {[regexp {^\s*source\s|at_mean_arrival|clock_arrival} $line]} {
+      lappend found "$number: $line"
+    }
+  }
+  close $source
+  return $found
+}
+set view_sdc $views/penticton_ecc_$corner.sdc
+write_sdc -no_timestamp $view_sdc
+set found [helper_lines $view_sdc]
+if {[llength $found]} {
+  error "$view_sdc still names the helpers: [join $found {; }]"
+}
+puts "Wrote $view_sdc"
 
 # Write the timing model
 write_timing_model -library_name [$block getName]_$corner -cell_name [$block getName] $views/[$block getName]_$corner.lib
