@@ -155,7 +155,10 @@ puts "Final: [sta::max_slew_violation_count] pins over the slew limit"
 # at clock slews up to 20 ps and the clock to QN delay by 5.8 ps; a guard of 10 ps kept revision B's last path,
 # -0.1 ps at FF from a scan flop whose own SI pin had 8.3 ps of hold (final_b_9), so the guard is 5 ps. Up to
 # five rounds, each on the timing after the last.
-set hold_margin 2.0
+# The margin is 5 ps. With 2 ps both revisions were signed off at +2.1 ps of hold at FF (signoff_a_12,
+# signoff_b_9), and the sign-off command's notes on closing (section "asap7, at 20,000 cells and more") read
+# hold inside a block 4 to 6 ps worse in flat timing at the top than in the block alone.
+set hold_margin 5.0
 set setup_guard 30.0
 set register_hold_guard 5.0
 proc register_may_slow {pin setup_guard hold_guard} {
