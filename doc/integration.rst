@@ -43,7 +43,7 @@ do not count the port driver, and the driver at your level applies instead.
 Hold at the inputs is thin at the fast corner. Timed with a zero-slew edge at every input (the views' own
 SDC at FF), revision B misses hold by 1.4 ps from ``fab_wr_data_pc1[57]`` into its write stage register,
 while sign-off, on the functional constraints that drive every input from a ``BUFx2_ASAP7_75t_R``, finds
-every hold path of both revisions met by at least 2.1 ps (``runs/probes_2.rst``, ``runs/signoff_9.rst``).
+every hold path of both revisions met by at least 5.0 ps (``runs/probes_2.rst``, ``runs/signoff_10.rst``).
 Time hold at the block's inputs with your real drivers, and give ``fab_wr_data_*`` no faster edge than that
 cell's.
 

@@ -61,7 +61,8 @@ named the path:
           -1.43   slack (VIOLATED)
 
 Sign-off's constraints give each input its driving cell, and its worst hold over every endpoint at FF is
-+2.1 ps, so that path meets hold there. With a zero-slew edge at the pin the same input misses hold by
++2.1 ps, so that path meets hold there. After the final stage's hold margin was raised to 5 ps, sign-off read
++5.0 ps and the zero-slew view still -1.4 ps on the same path (``runs/signoff_10.rst``). With a zero-slew edge at the pin the same input misses hold by
 1.4 ps: its margin rests on the integrator's driver giving an edge no faster than sign-off's. On revision A
 the zero-slew view's worst hold at FF (+2.09 ps) equals sign-off's worst, whose path runs from register to
 register. The timing model carries one scalar hold value for this pin at FF (153.4 ps after

@@ -11,20 +11,22 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ![Revision B routed](doc/images/routed_b.png)
 
-Revision A above (`final_a_14`) and revision B below (`final_b_12`), both of the signed-off build: the final
+Revision A above (`final_a_15`) and revision B below (`final_b_13`), both of the signed-off build: the final
 stage's pictures without the grid and the fillers, reduced to 64 colours as `make images` does.
 
 ## Status
 
-**Both levels read SIGNOFF PASS** (`signoff_a_12`, `signoff_b_9`): every check of the sign-off command passed
+**Both levels read SIGNOFF PASS** (`signoff_a_13`, `signoff_b_10`): every check of the sign-off command passed
 on both revisions, timing in every mode and corner, slew, clock slew, IR drop, DRC and LVS included, and every
 own check of `make checks` passed, the clock insertion delay included. `signoff/pending` holds no row.
 
 The figures below come from the build of commit 7f59364 on a new machine, in an empty build folder
 (`runs/signoff_9.rst`): `make synth` and both floorplans first, then `make signoff SIGNOFF_RECORD=--record`,
 which ran placement, both clock trees and routes, ECOs, slew and final stages, GDS, views, both sign-off runs
-and `make checks` in 2 hours 41 minutes with both revisions side by side. The stage scripts of 7f59364 are
-the head's; later commits changed only records and documents.
+and `make checks` in 2 hours 41 minutes with both revisions side by side. Commit 58c8070 then raised the
+final stage's hold margin from 2 to 5 ps; both final stages were run again on that build and `make signoff`
+ran the views, both sign-off runs and `make checks` on them in 32 minutes (`runs/signoff_10.rst`). The stage
+scripts of 58c8070 are the head's; later commits changed only records and documents.
 
 Since the build of `runs/signoff_8.rst`: the power grid stage adds the rail feeds past the macro halos and
 the M6 straps over the check-bit macros, and the placement stage renames the nets named like their buffers,
@@ -37,23 +39,23 @@ and a note for each.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +6.1 ps, hold +2.1 ps (FF; +3.1 ps at TT), both modes; sign-off `slack` passes | met: setup +6.0 ps, hold +2.1 ps (FF; +4.1 ps at TT); sign-off `slack` passes | `signoff_a_12`; `signoff_b_9` |
-| Clock insertion delay at most 350 ps at SS | met: 284.2 to 338.6 ps | met: 277.9 to 345.2 ps | `tests/tree_check.tcl` on `final_a_14`, `final_b_12` |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +6.1 ps, hold +5.0 ps (FF; +7.1 ps at TT, +6.4 ps at SS), both modes; sign-off `slack` passes | met: setup +6.0 ps, hold +5.0 ps (FF; +5.6 ps at TT, +8.1 ps at SS); sign-off `slack` passes | `signoff_a_13`; `signoff_b_10` |
+| Clock insertion delay at most 350 ps at SS | met: 284.2 to 338.6 ps | met: 277.9 to 345.2 ps | `tests/tree_check.tcl` on `final_a_15`, `final_b_13` |
 | Clock skew at most 80 ps | 54.4 ps | 67.4 ps | as above |
-| Port registers within 45 ps of the mean arrival | 22.1 ps; sign-off `clocks` passes | 30.8 ps; sign-off `clocks` passes | as above; `signoff_a_12`, `signoff_b_9` |
-| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.8% final | 46.8% at the floorplan, 47.6% placed, 54.0% final | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` on `final_a_14`, `final_b_12` |
+| Port registers within 45 ps of the mean arrival | 22.1 ps; sign-off `clocks` passes | 30.8 ps; sign-off `clocks` passes | as above; `signoff_a_13`, `signoff_b_10` |
+| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.8% final | 46.8% at the floorplan, 47.6% placed, 54.0% final | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` on `final_a_15`, `final_b_13` |
 | Outline about 2:1, revision B 5% narrower | 273.9 x 142.6 um die | 260.1 x 142.6 um die | `place_a_11`, `place_b_10` |
-| SLVT at most 25% of cells | 2.4% of 112,992 cells | 2.6% of 112,147 cells | `tests/tree_check.tcl` on `final_a_14`, `final_b_12` |
-| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis (sign-off's count; 87,074 in the synthesis log), 109,079 placed after the slew stage | same netlist; 108,734 | `signoff_a_12`; `signoff_b_9` |
+| SLVT at most 25% of cells | 2.4% of 112,992 cells | 2.6% of 112,147 cells | `tests/tree_check.tcl` on `final_a_15`, `final_b_13` |
+| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis (sign-off's count; 87,074 in the synthesis log), 109,079 placed after the slew stage | same netlist; 108,734 | `signoff_a_13`; `signoff_b_10` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
-| Routing on M1 to M7 with no violation | met: 0 router markers; sign-off `routing` passes | met | `slew_a_10`, `signoff_a_12`; `slew_b_10`, `signoff_b_9` |
-| Slew within Liberty's 320 ps | met: worst 293.3 ps (SS); sign-off `electrical` passes | met: worst 292.9 ps (SS) | `signoff_a_12`; `signoff_b_9` |
-| Clock slew at most 60 ps (sign-off's limit) | 31.3 ps | 29.1 ps | `signoff_a_12`; `signoff_b_9` |
-| Static IR drop within 3% per rail at TT | met: VSS 2.62% (18.3 mV), VDD 2.25% | met: VSS 2.71% (18.9 mV), VDD 2.60% | `signoff_a_12`; `signoff_b_9` |
-| DRC and LVS | met: sign-off `drc` and `lvs` pass | met | `signoff_a_12`; `signoff_b_9` |
-| Power at TT | 173.4 mW | 174.1 mW | `signoff_a_12`; `signoff_b_9` |
-| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_14` and `final_b_12` |
+| Routing on M1 to M7 with no violation | met: 0 router markers; sign-off `routing` passes | met | `slew_a_10`, `signoff_a_13`; `slew_b_10`, `signoff_b_10` |
+| Slew within Liberty's 320 ps | met: worst 293.0 ps (SS); sign-off `electrical` passes | met: worst 292.9 ps (SS) | `signoff_a_13`; `signoff_b_10` |
+| Clock slew at most 60 ps (sign-off's limit) | 31.3 ps | 29.1 ps | `signoff_a_13`; `signoff_b_10` |
+| Static IR drop within 3% per rail at TT | met: VSS 2.62% (18.3 mV), VDD 2.25% | met: VSS 2.71% (18.9 mV), VDD 2.60% | `signoff_a_13`; `signoff_b_10` |
+| DRC and LVS | met: sign-off `drc` and `lvs` pass | met | `signoff_a_13`; `signoff_b_10` |
+| Power at TT | 173.4 mW | 174.1 mW | `signoff_a_13`; `signoff_b_10` |
+| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_15` and `final_b_13` |
 
 What is closed:
 
@@ -63,7 +65,7 @@ What is closed:
 - Synthesis (87,074 cells in its log, 87,058 in sign-off's count), both floorplans and placements, scan in
   16 chains, both clock trees and routes, the ECO, the slew stage, fill, GDS and hand-off views of both
   revisions, each with no router marker.
-- Sign-off of both levels: SIGNOFF PASS on `signoff_a_12` and `signoff_b_9`, with `signoff/pending` empty.
+- Sign-off of both levels: SIGNOFF PASS on `signoff_a_13` and `signoff_b_10`, with `signoff/pending` empty.
 - The head's stage scripts rebuilt from an empty build folder on a new machine (`runs/signoff_9.rst`):
   synthesis and floorplans in 3 minutes, then `make signoff` through GDS, views, both sign-off runs and
   `make checks` in 2 hours 41 minutes with both revisions side by side; the two sign-off runs took 25
@@ -71,6 +73,9 @@ What is closed:
 - The power grid's feeds past the macro halos and over the check-bit macros stand in the power grid stage,
   and the scan enable nets get their own names in the placement stage; the ECO found nothing of either left
   to do (`runs/signoff_9.rst`).
+- Hold margin of 5 ps at FF on both revisions (+2.1 ps before), for the 4 to 6 ps that flat timing at a top
+  can cost, by 102 and 24 cells slowed one threshold voltage in the final stage, setup unchanged
+  (`runs/signoff_10.rst`).
 - The views' per-corner SDC is the timer's resolved copy, with no helper, and its guard against helper lines
   has been seen to name them in the project's own constraints (`runs/probes_2.rst`).
 - The own checks: four-state reset, pin comparison between the revisions, scan shift through every chain, the
@@ -86,8 +91,8 @@ What is open:
   slew-stage database were each named by their rule. The repairs that those finders feed (leaf buffer, endpoint
   hold buffers, wide-net splits) have acted only on the stage's real inputs (in the build of `runs/signoff_9.rst`
   330 hold endpoints and one clock sink on revision B, 11 hold endpoints on revision A), not on a probe's.
-- The margins at sign-off are thin on both revisions: setup +6.1 and +6.0 ps, hold +2.1 ps on both (FF),
-  worst data slew 293.3 and 292.9 ps against 320 ps (`signoff_a_12`, `signoff_b_9`). Between two runs of the
+- The margins at sign-off are thin on both revisions: setup +6.1 and +6.0 ps, hold +5.0 ps on both (FF),
+  worst data slew 293.0 and 292.9 ps against 320 ps (`signoff_a_13`, `signoff_b_10`). Between two runs of the
   same scripts they moved by up to 15 ps (B's worst slew from 308.6 ps in `signoff_b_7`). The flow repairs
   hold at SS and FF only; TT is timed by sign-off alone.
 - With a zero-slew edge at its pin, revision B's input `fab_wr_data_pc1[57]` misses hold at FF by 1.4 ps
