@@ -40,12 +40,12 @@ $(BUILD_DIR)/$(level_$(1))/5_2_eco.odb: $(call checksums,$(BUILD_DIR)/$(level_$(
 
 $(BUILD_DIR)/$(level_$(1))/5_3_slew.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_2_eco.odb \
   flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/timing.tcl \
-  flow/scripts/eco_slew.tcl flow/scripts/split.tcl)
+  flow/scripts/eco_slew.tcl flow/scripts/split.tcl flow/scripts/undriven_hold.tcl)
 	$(call run_backend_stage,$(1),eco_slew,5_3_slew)
 
 $(BUILD_DIR)/$(level_$(1))/6_final.odb $(BUILD_DIR)/$(level_$(1))/6_final.def $(BUILD_DIR)/$(level_$(1))/6_final.gds &: \
-  $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_3_slew.odb flow/revision_$(1).tcl flow/scripts/setup.tcl \
-  flow/scripts/finish.tcl)
+  $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_3_slew.odb flow/constraints/func.sdc flow/revision_$(1).tcl \
+  flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/finish.tcl flow/scripts/undriven_hold.tcl)
 	$(call run_backend_stage,$(1),finish,6_final)
 
 cts-$(1): $(BUILD_DIR)/$(level_$(1))/4_cts.odb

@@ -22,7 +22,9 @@ read_corners
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_2_eco.spef
 }
-read_built_constraints
+# Hold at the data inputs is timed from a zero-slew edge, as in the views (flow/scripts/undriven_hold.tcl)
+source flow/scripts/undriven_hold.tcl
+read_built_constraints_undriven_hold
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
