@@ -40,12 +40,12 @@ the revisions apart; rename the cell of one of them if both outlines meet in one
 The timing models are written from constraints without a driving cell on the inputs, so that the model's arcs
 do not count the port driver, and the driver at your level applies instead.
 
-Hold at the inputs is thin at the fast corner. Timed with a zero-slew edge at every input (the views' own
-SDC at FF), revision B misses hold by 1.4 ps from ``fab_wr_data_pc1[57]`` into its write stage register,
-while sign-off, on the functional constraints that drive every input from a ``BUFx2_ASAP7_75t_R``, finds
-every hold path of both revisions met by at least 5.0 ps (``runs/probes_2.rst``, ``runs/signoff_10.rst``).
-Time hold at the block's inputs with your real drivers, and give ``fab_wr_data_*`` no faster edge than that
-cell's.
+Hold at the inputs is repaired for a zero-slew edge. The slew and final stages time hold at the data inputs
+without the driving cell, as the views do, while the clock ports keep it. On the delivered build every input
+of both revisions meets hold in the views' own SDC at FF by at least 5.0 ps (revision A 5.03 ps, revision B
+5.00 ps, worst over every path), and sign-off, which drives every input from a ``BUFx2_ASAP7_75t_R``, finds
+every hold path of both revisions met by at least 5.0 ps (``runs/probes_3.rst``, ``runs/signoff_11.rst``).
+The margin is thin: time hold at the block's inputs with your real drivers.
 
 The 16 SRAM macros inside the block have typical Liberty views only. They are timed with a 10% derate, and every
 timing figure that depends on them is an estimate.

@@ -11,12 +11,12 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ![Revision B routed](doc/images/routed_b.png)
 
-Revision A above (`final_a_15`) and revision B below (`final_b_13`), both of the signed-off build: the final
+Revision A above (`final_a_16`) and revision B below (`final_b_14`), both of the signed-off build: the final
 stage's pictures without the grid and the fillers, reduced to 64 colours as `make images` does.
 
 ## Status
 
-**Both levels read SIGNOFF PASS** (`signoff_a_13`, `signoff_b_10`): every check of the sign-off command passed
+**Both levels read SIGNOFF PASS** (`signoff_a_14`, `signoff_b_11`): every check of the sign-off command passed
 on both revisions, timing in every mode and corner, slew, clock slew, IR drop, DRC and LVS included, and every
 own check of `make checks` passed, the clock insertion delay included. `signoff/pending` holds no row.
 
@@ -25,37 +25,44 @@ The figures below come from the build of commit 7f59364 on a new machine, in an 
 which ran placement, both clock trees and routes, ECOs, slew and final stages, GDS, views, both sign-off runs
 and `make checks` in 2 hours 41 minutes with both revisions side by side. Commit 58c8070 then raised the
 final stage's hold margin from 2 to 5 ps; both final stages were run again on that build and `make signoff`
-ran the views, both sign-off runs and `make checks` on them in 32 minutes (`runs/signoff_10.rst`). The stage
-scripts of 58c8070 are the head's; later commits changed only records and documents.
+ran the views, both sign-off runs and `make checks` on them in 32 minutes (`runs/signoff_10.rst`). Commit
+7b689e3 then made the slew and final stages time hold at the data inputs without the driving cell, as the
+views do, and report the final slack from the worst paths; both slew and final stages were run again on that
+build (47 minutes), and `make signoff` ran the final stages, views, both sign-off runs and `make checks` in
+32 minutes (`runs/signoff_11.rst`). The stage scripts of 7b689e3 are the head's; later commits changed only
+records and documents.
 
 Since the build of `runs/signoff_8.rst`: the power grid stage adds the rail feeds past the macro halos and
 the M6 straps over the check-bit macros, and the placement stage renames the nets named like their buffers,
 both of which the ECO stage did before (7f59364). The views stage writes a resolved SDC at each corner that
-sources no helper and reads back with the same worst setup and hold (`runs/probes_2.rst`).
+sources no helper and reads back with the same worst setup and hold (`runs/probes_2.rst`). Hold at every
+input is repaired for a zero-slew edge, and no input of either revision is under 5 ps of hold in the views'
+own SDC at FF (`runs/probes_3.rst`).
 
-Timing in the flow is at the slow corner for setup and at the slow and fast corners for hold; sign-off times
+Timing in the flow is at the slow corner for setup and at the slow and fast corners for hold, the data
+inputs undriven for hold from the slew stage on; sign-off times
 every mode and corner. Each figure comes from the run named in the last column, recorded in `runs/runs.csv`
 and a note for each.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +6.1 ps, hold +5.0 ps (FF; +7.1 ps at TT, +6.4 ps at SS), both modes; sign-off `slack` passes | met: setup +6.0 ps, hold +5.0 ps (FF; +5.6 ps at TT, +8.1 ps at SS); sign-off `slack` passes | `signoff_a_13`; `signoff_b_10` |
-| Clock insertion delay at most 350 ps at SS | met: 284.2 to 338.6 ps | met: 277.9 to 345.2 ps | `tests/tree_check.tcl` on `final_a_15`, `final_b_13` |
-| Clock skew at most 80 ps | 54.4 ps | 67.4 ps | as above |
-| Port registers within 45 ps of the mean arrival | 22.1 ps; sign-off `clocks` passes | 30.8 ps; sign-off `clocks` passes | as above; `signoff_a_13`, `signoff_b_10` |
-| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.8% final | 46.8% at the floorplan, 47.6% placed, 54.0% final | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` on `final_a_15`, `final_b_13` |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +5.7 ps, hold +5.0 ps (FF; +7.7 ps at TT, +7.8 ps at SS), both modes; sign-off `slack` passes | met: setup +6.4 ps, hold +5.0 ps (FF; +5.5 ps at TT, +7.9 ps at SS); sign-off `slack` passes | `signoff_a_14`; `signoff_b_11` |
+| Clock insertion delay at most 350 ps at SS | met: 283.6 to 337.8 ps | met: 278.0 to 345.4 ps | `tests/tree_check.tcl` on `final_a_16`, `final_b_14` |
+| Clock skew at most 80 ps | 54.2 ps | 67.4 ps | as above |
+| Port registers within 45 ps of the mean arrival | 21.4 ps; sign-off `clocks` passes | 30.4 ps; sign-off `clocks` passes | as above; `signoff_a_14`, `signoff_b_11` |
+| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.8% final | 46.8% at the floorplan, 47.6% placed, 54.0% final | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` on `final_a_16`, `final_b_14` |
 | Outline about 2:1, revision B 5% narrower | 273.9 x 142.6 um die | 260.1 x 142.6 um die | `place_a_11`, `place_b_10` |
-| SLVT at most 25% of cells | 2.4% of 112,992 cells | 2.6% of 112,147 cells | `tests/tree_check.tcl` on `final_a_15`, `final_b_13` |
-| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis (sign-off's count; 87,074 in the synthesis log), 109,079 placed after the slew stage | same netlist; 108,734 | `signoff_a_13`; `signoff_b_10` |
+| SLVT at most 25% of cells | 2.4% of 113,005 cells | 2.6% of 112,195 cells | `tests/tree_check.tcl` on `final_a_16`, `final_b_14` |
+| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis (sign-off's count; 87,074 in the synthesis log), 109,092 placed after the slew stage | same netlist; 108,782 | `signoff_a_14`; `signoff_b_11` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
-| Routing on M1 to M7 with no violation | met: 0 router markers; sign-off `routing` passes | met | `slew_a_10`, `signoff_a_13`; `slew_b_10`, `signoff_b_10` |
-| Slew within Liberty's 320 ps | met: worst 293.0 ps (SS); sign-off `electrical` passes | met: worst 292.9 ps (SS) | `signoff_a_13`; `signoff_b_10` |
-| Clock slew at most 60 ps (sign-off's limit) | 31.3 ps | 29.1 ps | `signoff_a_13`; `signoff_b_10` |
-| Static IR drop within 3% per rail at TT | met: VSS 2.62% (18.3 mV), VDD 2.25% | met: VSS 2.71% (18.9 mV), VDD 2.60% | `signoff_a_13`; `signoff_b_10` |
-| DRC and LVS | met: sign-off `drc` and `lvs` pass | met | `signoff_a_13`; `signoff_b_10` |
-| Power at TT | 173.4 mW | 174.1 mW | `signoff_a_13`; `signoff_b_10` |
-| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_15` and `final_b_13` |
+| Routing on M1 to M7 with no violation | met: 0 router markers; sign-off `routing` passes | met | `slew_a_11`, `signoff_a_14`; `slew_b_11`, `signoff_b_11` |
+| Slew within Liberty's 320 ps | met: worst 291.1 ps (SS); sign-off `electrical` passes | met: worst 293.4 ps (SS) | `signoff_a_14`; `signoff_b_11` |
+| Clock slew at most 60 ps (sign-off's limit) | 30.9 ps | 27.6 ps | `signoff_a_14`; `signoff_b_11` |
+| Static IR drop within 3% per rail at TT | met: VSS 2.62% (18.3 mV), VDD 2.25% | met: VSS 2.71% (18.9 mV), VDD 2.60% | `signoff_a_14`; `signoff_b_11` |
+| DRC and LVS | met: sign-off `drc` and `lvs` pass | met | `signoff_a_14`; `signoff_b_11` |
+| Power at TT | 173.4 mW | 174.1 mW | `signoff_a_14`; `signoff_b_11` |
+| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_16` and `final_b_14` |
 
 What is closed:
 
@@ -65,7 +72,7 @@ What is closed:
 - Synthesis (87,074 cells in its log, 87,058 in sign-off's count), both floorplans and placements, scan in
   16 chains, both clock trees and routes, the ECO, the slew stage, fill, GDS and hand-off views of both
   revisions, each with no router marker.
-- Sign-off of both levels: SIGNOFF PASS on `signoff_a_13` and `signoff_b_10`, with `signoff/pending` empty.
+- Sign-off of both levels: SIGNOFF PASS on `signoff_a_14` and `signoff_b_11`, with `signoff/pending` empty.
 - The head's stage scripts rebuilt from an empty build folder on a new machine (`runs/signoff_9.rst`):
   synthesis and floorplans in 3 minutes, then `make signoff` through GDS, views, both sign-off runs and
   `make checks` in 2 hours 41 minutes with both revisions side by side; the two sign-off runs took 25
@@ -75,9 +82,17 @@ What is closed:
   to do (`runs/signoff_9.rst`).
 - Hold margin of 5 ps at FF on both revisions (+2.1 ps before), for the 4 to 6 ps that flat timing at a top
   can cost, by 102 and 24 cells slowed one threshold voltage in the final stage, setup unchanged
-  (`runs/signoff_10.rst`).
+  (`runs/signoff_10.rst`); 109 and 29 cells on the build of `runs/signoff_11.rst`.
 - The views' per-corner SDC is the timer's resolved copy, with no helper, and its guard against helper lines
   has been seen to name them in the project's own constraints (`runs/probes_2.rst`).
+- Hold at the inputs for a zero-slew edge: every input port was searched one at a time at SS, TT and FF with
+  and without the driving cell (`flow/probes/port_hold.tcl`); on the build before, revision B had 27 inputs
+  under 5 ps and 3 under 0 ps at FF without the driver (worst -1.43 ps). The slew and final stages now time
+  hold at the data inputs undriven (7b689e3), and on this build no input of either revision is under 5 ps in
+  the views' own FF SDC (`runs/probes_3.rst`, `runs/signoff_11.rst`). The stages' undriven constraints stop
+  on a driving cell line that they do not understand, seen on two bad copies of the constraints.
+- The final stage's closing slack comes from the worst paths: the timer's worst slack went stale after the
+  stage's swaps and read -914.4 ps on a database that reads +5.7 ps (`runs/signoff_11.rst`).
 - The own checks: four-state reset, pin comparison between the revisions, scan shift through every chain, the
   floorplan check of each revision and the tree check of a finished revision, and in CI the counter span check
   of the register core. Each has been seen to fail on a bad input (`runs/checks_2.rst` to `runs/checks_5.rst`).
@@ -89,20 +104,20 @@ What is open:
 - The slew stage's finders have been fed bad inputs of their own (`flow/probes/slew_rules.tcl`,
   `runs/probes_1.rst`): a loaded data net, a late capture clock and a loaded clock leaf net on revision A's
   slew-stage database were each named by their rule. The repairs that those finders feed (leaf buffer, endpoint
-  hold buffers, wide-net splits) have acted only on the stage's real inputs (in the build of `runs/signoff_9.rst`
-  330 hold endpoints and one clock sink on revision B, 11 hold endpoints on revision A), not on a probe's.
-- The margins at sign-off are thin on both revisions: setup +6.1 and +6.0 ps, hold +5.0 ps on both (FF),
-  worst data slew 293.0 and 292.9 ps against 320 ps (`signoff_a_13`, `signoff_b_10`). Between two runs of the
+  hold buffers, wide-net splits) have acted only on the stage's real inputs (in the build of `runs/signoff_11.rst`
+  378 hold endpoints and one clock sink on revision B, 24 hold endpoints on revision A), not on a probe's.
+- The margins at sign-off are thin on both revisions: setup +5.7 and +6.4 ps, hold +5.0 ps on both (FF),
+  worst data slew 291.1 and 293.4 ps against 320 ps (`signoff_a_14`, `signoff_b_11`). Between two runs of the
   same scripts they moved by up to 15 ps (B's worst slew from 308.6 ps in `signoff_b_7`). The flow repairs
   hold at SS and FF only; TT is timed by sign-off alone.
-- With a zero-slew edge at its pin, revision B's input `fab_wr_data_pc1[57]` misses hold at FF by 1.4 ps
-  (the views' own SDC, which has no driving cell); with the functional constraints' `BUFx2_ASAP7_75t_R` driver
-  sign-off finds it met. Its margin rests on the integrator's driver (`runs/probes_2.rst`,
-  `doc/integration.rst`). Other inputs were not searched for the same beyond the worst path.
+- The TT and SS views were not probed for input hold on this build, only FF; on the build before, no input of
+  either revision was under 5 ps at TT or SS with or without the driver (`runs/probes_3.rst`).
 - The detailed router does not repeat exactly: from the same placement and trees, revision A's route read
   -6.9 ps against -21.8 ps in two builds of the same scripts (`runs/signoff_8.rst`), and -25.2 ps against
   -3.4 ps between two machines earlier. In the build of `runs/signoff_9.rst`, with the grid feeds placed
-  earlier, the routes read -22.2 and -19.1 ps; that run does not separate the grid's share from the router's. A
+  earlier, the routes read -22.2 and -19.1 ps; that run does not separate the grid's share from the router's.
+  The slew stages of `runs/signoff_11.rst` read -26.0 and -3.1 ps against -26.3 and -10.6 ps before, with
+  48 more hold buffers on B; that run does not separate the buffers' share from the router's either. A
   rebuild can land on other figures; so far the ECO and the final stage have brought every build to positive
   slack.
 - `make signoff` records each script's checksum when it starts, so a stage script committed while it runs
