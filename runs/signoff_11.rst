@@ -130,7 +130,21 @@ Inputs in the views
 Revision B's view, which read -1.43 ps and 27 inputs under 5 ps on ``final_b_13``, now reads no input under 5
 ps. The two ports of revision A at 4.94 ps in the flow's constraints (``fab_wr_data_pc1[213]``,
 ``fab_wr_data_pc0[8]``) are on the views' SPEF, extracted from the final database; the final stage timed them
-on the slew stage's SPEF and held them to 5 ps there. The TT and SS views were not probed on this build.
+on the slew stage's SPEF and held them to 5 ps there.
+Afterwards, at 82cd864, the same probe on the TT and SS views and on the driven constraints at TT:
+
+.. code-block:: text
+
+   PORT HOLD a view SS:   1150 ports timed, 28 without a hold path, 0 under 5 ps, 0 under 0 ps; worst hold of every path 7.83 ps, worst setup 5.72 ps
+   PORT HOLD b view SS:   1150 ports timed, 28 without a hold path, 0 under 5 ps, 0 under 0 ps; worst hold of every path 7.94 ps, worst setup 6.40 ps
+   PORT HOLD a view TT:   1150 ports timed, 28 without a hold path, 0 under 5 ps, 0 under 0 ps; worst hold of every path 7.73 ps
+   PORT HOLD b view TT:   1150 ports timed, 28 without a hold path, 0 under 5 ps, 0 under 0 ps; worst hold of every path 5.53 ps
+   PORT HOLD a driven TT: 1150 ports timed, 28 without a hold path, 0 under 5 ps, 0 under 0 ps; worst hold of every path 7.73 ps
+   PORT HOLD b driven TT: 1150 ports timed, 28 without a hold path, 0 under 5 ps, 0 under 0 ps; worst hold of every path 5.53 ps
+
+No input of either revision is under 5 ps at any corner in the views. The worst figures of every path equal
+sign-off's to the hundredth of a ps (A: setup 5.72 ps at SS, hold 7.73 ps at TT; B: setup 6.40 ps, hold 7.94
+ps at SS and 5.53 ps at TT), so the views' SDC and SPEF time the block as sign-off does.
 
 What stays open
 ---------------

@@ -89,7 +89,7 @@ What is closed:
   and without the driving cell (`flow/probes/port_hold.tcl`); on the build before, revision B had 27 inputs
   under 5 ps and 3 under 0 ps at FF without the driver (worst -1.43 ps). The slew and final stages now time
   hold at the data inputs undriven (7b689e3), and on this build no input of either revision is under 5 ps in
-  the views' own FF SDC (`runs/probes_3.rst`, `runs/signoff_11.rst`). The stages' undriven constraints stop
+  the views' own SDC at FF, TT or SS (`runs/probes_3.rst`, `runs/signoff_11.rst`). The stages' undriven constraints stop
   on a driving cell line that they do not understand, seen on two bad copies of the constraints.
 - The final stage's closing slack comes from the worst paths: the timer's worst slack went stale after the
   stage's swaps and read -914.4 ps on a database that reads +5.7 ps (`runs/signoff_11.rst`).
@@ -110,8 +110,6 @@ What is open:
   worst data slew 291.1 and 293.4 ps against 320 ps (`signoff_a_14`, `signoff_b_11`). Between two runs of the
   same scripts they moved by up to 15 ps (B's worst slew from 308.6 ps in `signoff_b_7`). The flow repairs
   hold at SS and FF only; TT is timed by sign-off alone.
-- The TT and SS views were not probed for input hold on this build, only FF; on the build before, no input of
-  either revision was under 5 ps at TT or SS with or without the driver (`runs/probes_3.rst`).
 - The detailed router does not repeat exactly: from the same placement and trees, revision A's route read
   -6.9 ps against -21.8 ps in two builds of the same scripts (`runs/signoff_8.rst`), and -25.2 ps against
   -3.4 ps between two machines earlier. In the build of `runs/signoff_9.rst`, with the grid feeds placed
