@@ -118,6 +118,9 @@ What is open:
   48 more hold buffers on B; that run does not separate the buffers' share from the router's either. A
   rebuild can land on other figures; so far the ECO and the final stage have brought every build to positive
   slack.
+- The slack lines of the placement, tree, ECO and slew stages still read the timer's worst slack, which went
+  stale once in the final stage after its cell swaps (`runs/signoff_11.rst`); the ECO stage also decides from
+  it, right after reading its wires, whether it needs a repair round. The table's figures are sign-off's.
 - `make signoff` records each script's checksum when it starts, so a stage script committed while it runs
   makes a later `make` run that stage again.
 - One mutant survives sign-off's draw: bit 28 of a saturating 32-bit event counter stuck at 0. No run of the
