@@ -91,6 +91,9 @@ What is closed:
   hold at the data inputs undriven (7b689e3), and on this build no input of either revision is under 5 ps in
   the views' own SDC at FF, TT or SS (`runs/probes_3.rst`, `runs/signoff_11.rst`). The stages' undriven constraints stop
   on a driving cell line that they do not understand, seen on two bad copies of the constraints.
+- The slew stage's three finders named a bad input of their own each (`flow/probes/slew_rules.tcl`,
+  `runs/probes_1.rst`), and its endpoint hold buffers and slew repair mended a spoiled copy of the ECO's
+  database (`runs/probes_4.rst`).
 - The final stage's closing slack comes from the worst paths: the timer's worst slack went stale after the
   stage's swaps and read -914.4 ps on a database that reads +5.7 ps (`runs/signoff_11.rst`).
 - The own checks: four-state reset, pin comparison between the revisions, scan shift through every chain, the
@@ -101,11 +104,11 @@ What is closed:
 
 What is open:
 
-- The slew stage's finders have been fed bad inputs of their own (`flow/probes/slew_rules.tcl`,
-  `runs/probes_1.rst`): a loaded data net, a late capture clock and a loaded clock leaf net on revision A's
-  slew-stage database were each named by their rule. The repairs that those finders feed (leaf buffer, endpoint
-  hold buffers, wide-net splits) have acted only on the stage's real inputs (in the build of `runs/signoff_11.rst`
-  378 hold endpoints and one clock sink on revision B, 24 hold endpoints on revision A), not on a probe's.
+- The slew stage's repairs on bad inputs: a register whose three hold buffers were removed (-30.3 ps at FF)
+  and a data pin over the slew limit (355.6 ps at SS) in a copy of revision A's ECO database were both repaired
+  by the stage script itself (+19.8 ps, at most 100 ps; `flow/probes/slew_repairs.tcl`, `runs/probes_4.rst`).
+  The wide-net split and the clock sinks' leaf buffer have acted only on the stage's real inputs, not on a
+  probe's, and a hold miss of more than about 50 ps at FF would outlast the stage's four buffer rounds.
 - The margins at sign-off are thin on both revisions: setup +5.7 and +6.4 ps, hold +5.0 ps on both (FF),
   worst data slew 291.1 and 293.4 ps against 320 ps (`signoff_a_14`, `signoff_b_11`). Between two runs of the
   same scripts they moved by up to 15 ps (B's worst slew from 308.6 ps in `signoff_b_7`). The flow repairs
