@@ -42,7 +42,10 @@ puts "Swapped $swapped_gates clock gates to SLVT for their enable's setup"
 # alone, and so are registers and clock gates, whose own setup and hold times would change with the swap. Up to
 # five rounds, each on the timing after the last; within a round the paths' pins are listed before any
 # slack is asked for or any cell swapped, since either invalidates the paths.
-set setup_margin 5.0
+# The margin is 15 ps. With 5 ps both revisions were signed off at +5.7 and +6.4 ps of setup at SS
+# (signoff_a_14, signoff_b_11), the same thin margin that hold had before its margin was raised, and flat
+# timing at the top and the spread between this stage's extraction and sign-off's then leave little.
+set setup_margin 15.0
 set hold_guard 15.0
 proc slvt_twin {master} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base]} {
