@@ -9,8 +9,8 @@ penticton_ecc,exceptions,16
 penticton_ecc,hold_slack_ns,0.005034
 penticton_ecc,max_delays_ns,0.909
 penticton_ecc,period_ns,0.909
-penticton_ecc,power_mw,173.391
-penticton_ecc,setup_slack_ns,0.005718
+penticton_ecc,power_mw,173.394
+penticton_ecc,setup_slack_ns,0.016263
 penticton_ecc,synth_cells,87058
 penticton_ecc,timed_endpoints,79002
 penticton_ecc,wire_length_um,719427
@@ -24,8 +24,8 @@ penticton_ecc_revb,exceptions,16
 penticton_ecc_revb,hold_slack_ns,0.005004
 penticton_ecc_revb,max_delays_ns,0.909
 penticton_ecc_revb,period_ns,0.909
-penticton_ecc_revb,power_mw,174.129
-penticton_ecc_revb,setup_slack_ns,0.006405
+penticton_ecc_revb,power_mw,174.138
+penticton_ecc_revb,setup_slack_ns,0.015427
 penticton_ecc_revb,synth_cells,87058
 penticton_ecc_revb,timed_endpoints,79002
 penticton_ecc_revb,wire_length_um,749863

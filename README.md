@@ -11,12 +11,12 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ![Revision B routed](doc/images/routed_b.png)
 
-Revision A above (`final_a_16`) and revision B below (`final_b_14`), both of the signed-off build: the final
+Revision A above (`final_a_17`) and revision B below (`final_b_15`), both of the signed-off build: the final
 stage's pictures without the grid and the fillers, reduced to 64 colours as `make images` does.
 
 ## Status
 
-**Both levels read SIGNOFF PASS** (`signoff_a_14`, `signoff_b_11`): every check of the sign-off command passed
+**Both levels read SIGNOFF PASS** (`signoff_a_15`, `signoff_b_12`): every check of the sign-off command passed
 on both revisions, timing in every mode and corner, slew, clock slew, IR drop, DRC and LVS included, and every
 own check of `make checks` passed, the clock insertion delay included. `signoff/pending` holds no row.
 
@@ -29,8 +29,10 @@ ran the views, both sign-off runs and `make checks` on them in 32 minutes (`runs
 7b689e3 then made the slew and final stages time hold at the data inputs without the driving cell, as the
 views do, and report the final slack from the worst paths; both slew and final stages were run again on that
 build (47 minutes), and `make signoff` ran the final stages, views, both sign-off runs and `make checks` in
-32 minutes (`runs/signoff_11.rst`). The stage scripts of 7b689e3 are the head's; later commits changed only
-records and documents.
+32 minutes (`runs/signoff_11.rst`). Commit b09b161 raised the final stage's setup margin from 5 to 15 ps;
+both final stages were run again (7 minutes) and `make signoff` ran the views, both sign-off runs and `make
+checks` in 33 minutes (`runs/signoff_12.rst`). The stage scripts of b09b161 are the head's; later commits
+changed only records and documents.
 
 Since the build of `runs/signoff_8.rst`: the power grid stage adds the rail feeds past the macro halos and
 the M6 straps over the check-bit macros, and the placement stage renames the nets named like their buffers,
@@ -46,23 +48,23 @@ and a note for each.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +5.7 ps, hold +5.0 ps (FF; +7.7 ps at TT, +7.8 ps at SS), both modes; sign-off `slack` passes | met: setup +6.4 ps, hold +5.0 ps (FF; +5.5 ps at TT, +7.9 ps at SS); sign-off `slack` passes | `signoff_a_14`; `signoff_b_11` |
-| Clock insertion delay at most 350 ps at SS | met: 283.6 to 337.8 ps | met: 278.0 to 345.4 ps | `tests/tree_check.tcl` on `final_a_16`, `final_b_14` |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +16.3 ps, hold +5.0 ps (FF; +7.7 ps at TT, +7.8 ps at SS), both modes; sign-off `slack` passes | met: setup +15.4 ps, hold +5.0 ps (FF; +5.5 ps at TT, +7.9 ps at SS); sign-off `slack` passes | `signoff_a_15`; `signoff_b_12` |
+| Clock insertion delay at most 350 ps at SS | met: 283.6 to 337.8 ps | met: 278.0 to 345.4 ps | `tests/tree_check.tcl` on `final_a_17`, `final_b_15` |
 | Clock skew at most 80 ps | 54.2 ps | 67.4 ps | as above |
-| Port registers within 45 ps of the mean arrival | 21.4 ps; sign-off `clocks` passes | 30.4 ps; sign-off `clocks` passes | as above; `signoff_a_14`, `signoff_b_11` |
-| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.8% final | 46.8% at the floorplan, 47.6% placed, 54.0% final | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` on `final_a_16`, `final_b_14` |
+| Port registers within 45 ps of the mean arrival | 21.4 ps; sign-off `clocks` passes | 30.4 ps; sign-off `clocks` passes | as above; `signoff_a_15`, `signoff_b_12` |
+| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.8% final | 46.8% at the floorplan, 47.6% placed, 54.0% final | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` on `final_a_17`, `final_b_15` |
 | Outline about 2:1, revision B 5% narrower | 273.9 x 142.6 um die | 260.1 x 142.6 um die | `place_a_11`, `place_b_10` |
-| SLVT at most 25% of cells | 2.4% of 113,005 cells | 2.6% of 112,195 cells | `tests/tree_check.tcl` on `final_a_16`, `final_b_14` |
-| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis (sign-off's count; 87,074 in the synthesis log), 109,092 placed after the slew stage | same netlist; 108,782 | `signoff_a_14`; `signoff_b_11` |
+| SLVT at most 25% of cells | 2.5% of 113,005 cells | 2.8% of 112,195 cells | `tests/tree_check.tcl` on `final_a_17`, `final_b_15` |
+| Cells: 100,000 planned, 150,000 allowed in the netlist | 87,058 after synthesis (sign-off's count; 87,074 in the synthesis log), 109,092 placed after the slew stage | same netlist; 108,782 | `signoff_a_15`; `signoff_b_12` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
-| Routing on M1 to M7 with no violation | met: 0 router markers; sign-off `routing` passes | met | `slew_a_11`, `signoff_a_14`; `slew_b_11`, `signoff_b_11` |
-| Slew within Liberty's 320 ps | met: worst 291.1 ps (SS); sign-off `electrical` passes | met: worst 293.4 ps (SS) | `signoff_a_14`; `signoff_b_11` |
-| Clock slew at most 60 ps (sign-off's limit) | 30.9 ps | 27.6 ps | `signoff_a_14`; `signoff_b_11` |
-| Static IR drop within 3% per rail at TT | met: VSS 2.62% (18.3 mV), VDD 2.25% | met: VSS 2.71% (18.9 mV), VDD 2.60% | `signoff_a_14`; `signoff_b_11` |
-| DRC and LVS | met: sign-off `drc` and `lvs` pass | met | `signoff_a_14`; `signoff_b_11` |
-| Power at TT | 173.4 mW | 174.1 mW | `signoff_a_14`; `signoff_b_11` |
-| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_16` and `final_b_14` |
+| Routing on M1 to M7 with no violation | met: 0 router markers; sign-off `routing` passes | met | `slew_a_11`, `signoff_a_15`; `slew_b_11`, `signoff_b_12` |
+| Slew within Liberty's 320 ps | met: worst 291.1 ps (SS); sign-off `electrical` passes | met: worst 293.4 ps (SS) | `signoff_a_15`; `signoff_b_12` |
+| Clock slew at most 60 ps (sign-off's limit) | 30.9 ps | 27.6 ps | `signoff_a_15`; `signoff_b_12` |
+| Static IR drop within 3% per rail at TT | met: VSS 2.62% (18.3 mV), VDD 2.25% | met: VSS 2.71% (18.9 mV), VDD 2.60% | `signoff_a_15`; `signoff_b_12` |
+| DRC and LVS | met: sign-off `drc` and `lvs` pass | met | `signoff_a_15`; `signoff_b_12` |
+| Power at TT | 173.4 mW | 174.1 mW | `signoff_a_15`; `signoff_b_12` |
+| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_17` and `final_b_15` |
 
 What is closed:
 
@@ -72,7 +74,7 @@ What is closed:
 - Synthesis (87,074 cells in its log, 87,058 in sign-off's count), both floorplans and placements, scan in
   16 chains, both clock trees and routes, the ECO, the slew stage, fill, GDS and hand-off views of both
   revisions, each with no router marker.
-- Sign-off of both levels: SIGNOFF PASS on `signoff_a_14` and `signoff_b_11`, with `signoff/pending` empty.
+- Sign-off of both levels: SIGNOFF PASS on `signoff_a_15` and `signoff_b_12`, with `signoff/pending` empty.
 - The head's stage scripts rebuilt from an empty build folder on a new machine (`runs/signoff_9.rst`):
   synthesis and floorplans in 3 minutes, then `make signoff` through GDS, views, both sign-off runs and
   `make checks` in 2 hours 41 minutes with both revisions side by side; the two sign-off runs took 25
@@ -91,6 +93,9 @@ What is closed:
   hold at the data inputs undriven (7b689e3), and on this build no input of either revision is under 5 ps in
   the views' own SDC at FF, TT or SS (`runs/probes_3.rst`, `runs/signoff_11.rst`). The stages' undriven constraints stop
   on a driving cell line that they do not understand, seen on two bad copies of the constraints.
+- Setup margin of 15 ps at SS on both revisions (+5.7 and +6.4 ps before; +16.3 and +15.4 ps at sign-off),
+  by 162 and 310 cells of late paths swapped to SLVT in the final stage, hold unchanged, SLVT 2.5% and 2.8%
+  of cells, leakage up by 0.1% (`runs/signoff_12.rst`).
 - The slew stage's three finders named a bad input of their own each (`flow/probes/slew_rules.tcl`,
   `runs/probes_1.rst`), and its endpoint hold buffers and slew repair mended a spoiled copy of the ECO's
   database (`runs/probes_4.rst`).
@@ -109,8 +114,8 @@ What is open:
   by the stage script itself (+19.8 ps, at most 100 ps; `flow/probes/slew_repairs.tcl`, `runs/probes_4.rst`).
   The wide-net split and the clock sinks' leaf buffer have acted only on the stage's real inputs, not on a
   probe's, and a hold miss of more than about 50 ps at FF would outlast the stage's four buffer rounds.
-- The margins at sign-off are thin on both revisions: setup +5.7 and +6.4 ps, hold +5.0 ps on both (FF),
-  worst data slew 291.1 and 293.4 ps against 320 ps (`signoff_a_14`, `signoff_b_11`). Between two runs of the
+- The hold and slew margins at sign-off are thin on both revisions: hold +5.0 ps on both (FF), worst data
+  slew 291.1 and 293.4 ps against 320 ps; setup is +16.3 and +15.4 ps (`signoff_a_15`, `signoff_b_12`). Between two runs of the
   same scripts they moved by up to 15 ps (B's worst slew from 308.6 ps in `signoff_b_7`). The flow repairs
   hold at SS and FF only; TT is timed by sign-off alone.
 - The detailed router does not repeat exactly: from the same placement and trees, revision A's route read
