@@ -126,6 +126,9 @@ What is open:
   48 more hold buffers on B; that run does not separate the buffers' share from the router's either. A
   rebuild can land on other figures; so far the ECO and the final stage have brought every build to positive
   slack.
+- The slew and final stages' undriven hold constraints read up to 1.8 ps worse than the views on the same
+  path, since the driven clock port's pin capacitance differs between the early and the late analysis and
+  gets no reconvergence credit in the flow's sessions (`runs/probes_3.rst`); the flow errs on the safe side.
 - The slack lines of the placement, tree, ECO and slew stages still read the timer's worst slack, which went
   stale once in the final stage after its cell swaps (`runs/signoff_11.rst`); the ECO stage also decides from
   it, right after reading its wires, whether it needs a repair round. The table's figures are sign-off's.
