@@ -526,6 +526,7 @@ package ecc_model_pkg;
     endfunction
 
     // Core reset: everything of the clk domain returns to its reset value
+    // A MARK write still open is carried out after the reset, so it stays open.
     function void reset_wipe(longint cycle);
       correct_enable = 1'b1;
       retry_enable = 1'b1;
@@ -539,7 +540,6 @@ package ecc_model_pkg;
       slot_reserve_cycles.delete();
       mark_history.delete();
       mark_history.push_back('{effective: -1000, pin: -1, hardware: 1'b0});
-      mark_write_open = 1'b0;
       window_marks.delete();
       expected_beats.delete();
       expected_retries.delete();

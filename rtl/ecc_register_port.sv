@@ -34,8 +34,12 @@ module ecc_register_port (
   logic        rdata_clk;
 
   logic        request_sync;
+  logic        port_reset_sync;
   logic        access_taken;
   logic        access_capture;
+  logic        access_fresh;
+  logic        replay_due;
+  logic        replay_issue;
   logic        done_flag;
   logic        response_load;
   logic [31:0] response_data;
@@ -107,7 +111,7 @@ module ecc_register_port (
   end
 
   // Synchronize the request
-  // No reset is needed here, because the handshake flops that it feeds are held in the core reset.
+  // No reset is needed here, because the port reset clears the request flag before either reset ends.
   ecc_sync #(
     .WIDTH(1),
     .RESET_VALUE(1'b0)
@@ -118,26 +122,58 @@ module ecc_register_port (
     .out_sync(request_sync)
   );
 
+  // Synchronize the port reset
+  // It clears a pending replay, which no core reset may clear, at power-up and when the port abandons its access.
+  ecc_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
+  ) u_port_reset_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .in_async(reg_rst),
+    .out_sync(port_reset_sync)
+  );
+
   // Core-side handshake
-  assign access_capture = request_sync && !access_taken;
+  // The core reset leaves the done flag alone, so that the reg_clk side never sees a done shorter than the
+  // synchronizer needs. An access that the reset cut short is taken again once it ends. A write already carried
+  // out and signalled done is replayed from the captured command after the reset, because the reset cleared it,
+  // even if reg_clk has acknowledged it meanwhile. A read already signalled keeps its response word.
+  assign access_capture = request_sync && !access_taken && !rst && !replay_due;
+  assign replay_issue = replay_due && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      access_taken <= 1'b0;
       access_valid <= 1'b0;
-      done_flag <= 1'b0;
+      access_fresh <= 1'b0;
     end else begin
-      access_valid <= access_capture;
-      if (access_capture) begin
-        access_taken <= 1'b1;
-      end else if (!request_sync) begin
-        access_taken <= 1'b0;
+      access_valid <= access_capture || replay_issue;
+      access_fresh <= access_capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_capture) begin
+      access_taken <= 1'b1;
+    end else if (!request_sync || (rst && !done_flag)) begin
+      access_taken <= 1'b0;
+    end
+    if (access_fresh && !rst) begin
+      done_flag <= 1'b1;
+    end else if (!request_sync) begin
+      done_flag <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset_sync) begin
+      replay_due <= 1'b0;
+    end else if (rst) begin
+      if (access_taken && done_flag && request_sync && access_write) begin
+        replay_due <= 1'b1;
       end
-      if (access_valid) begin
-        done_flag <= 1'b1;
-      end else if (!request_sync) begin
-        done_flag <= 1'b0;
-      end
+    end else begin
+      replay_due <= 1'b0;
     end
   end
 
@@ -158,7 +194,8 @@ module ecc_register_port (
   end
 
   // Capture the read data
-  assign response_load = access_valid && !access_write;
+  // Only a taken read loads the word, so it stays still while the done flag is up.
+  assign response_load = access_fresh && !access_write;
 
   ecc_clock_gate u_response_gate (
     .clk(clk),

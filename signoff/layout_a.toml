@@ -41,11 +41,11 @@ reason = "test mode bypasses the synchronizers, and the tester drives each reset
 # Register port handshake flags
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request_flag*", "u_register_port.done_flag*"]
-reason = "the request flag enters the clk domain and the done flag the reg_clk domain through two-flop synchronizers"
+from = ["u_register_port.request_flag*", "u_register_port.done_flag*", "u_reg_reset_sync.output_stage*"]
+reason = "the request flag and the port reset enter the clk domain and the done flag the reg_clk domain through two-flop synchronizers"
 
 # Register port command and read data
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.held_write*", "u_register_port.held_address*", "u_register_port.response_data*"]
-reason = "the command is held while the synchronized request is up, and the read data while the synchronized done flag is up"
+reason = "the command is held while the synchronized request is up, and the read data while the synchronized done flag is up, which the core reset leaves alone"

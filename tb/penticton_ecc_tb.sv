@@ -1941,6 +1941,8 @@ module penticton_ecc_tb;
     wait_issued(20000);
     wait_quiet(4000);
     check_all_registers();
+
+    test_reset_access();
   endtask
 
   // Access abandoned by reg_rst_n after the given reg_clk cycles
@@ -2044,6 +2046,153 @@ module penticton_ecc_tb;
     wait_quiet(2000);
     check_all_registers();
     write_ctrl(CTRL_RESET);
+  endtask
+
+  // Core reset at a given time, at any phase of clk
+  task automatic core_reset_at(input real fall_ns, input int low_cycles);
+    #(fall_ns - $realtime);
+    reset_bypass = 1'b0;
+    wipe_delay = 3;
+    release_hold = 2;
+    rst_n = 1'b0;
+    reset_fall_edge = cycle + 1;
+    core_reset_active = 1'b1;
+    reset_wiped[0] = 1'b0;
+    reset_wiped[1] = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    reset_rise_edge = cycle + 1;
+    core_reset_active = 1'b0;
+    for (int pc = 0; pc < 2; pc++) model[pc].reset_release(reset_rise_edge + release_hold - 2, reset_rise_edge + release_hold + 3);
+  endtask
+
+  // Move a time off the clk edges by at least 40 ps
+  function automatic real off_clk_edge(real time_ns);
+    real half_ns = real'(int'(period_ns * 1000.0 + 0.5) / 2) / 1000.0;
+    real phase = time_ns - half_ns - period_ns * $floor((time_ns - half_ns) / period_ns);
+    if (phase < 0.04) return time_ns + 0.04;
+    if (phase > period_ns - 0.04) return time_ns + 0.08;
+    return time_ns;
+  endfunction
+
+  real ack_rise_ns = 0.0;
+
+  always @(posedge reg_ack) ack_rise_ns = $realtime;
+
+  // Register access with rst_n falling delay_ns after reg_req rises
+  task automatic access_meets_core_reset(input bit write, input bit [9:0] address, input bit [31:0] data_in,
+                                         input real delay_ns, input int low_cycles, output bit [31:0] data_out,
+                                         output bit acknowledged_first, output real fall_ns, output real ack_ns);
+    int waited = 0;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data_in;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    fall_ns = off_clk_edge($realtime + delay_ns);
+    fork
+      core_reset_at(fall_ns, low_cycles);
+      begin
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (!reg_ack && waited < 400);
+        ack_ns = ack_rise_ns;
+        data_out = reg_rdata;
+        if (!reg_ack) fail($sformatf("no reg_ack for the access to %03h met by a core reset", address));
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (reg_ack && waited < 400);
+      end
+    join
+    acknowledged_first = ack_ns < fall_ns;
+    wait_cycles(8);
+  endtask
+
+  // Writes and reads met by a core reset at every phase
+  // A write not yet acknowledged when rst_n falls must land after the reset. A write acknowledged less than two
+  // clk cycles before may land again after it, and a read returns the word from before or after the reset.
+  task automatic test_reset_access();
+    bit [31:0] value;
+    bit [31:0] readback;
+    longint read_begin;
+    longint read_end;
+    bit acknowledged_first;
+    real fall_ns;
+    real ack_ns;
+    real latest_replay_ns = -1.0;
+    int lost = 0;
+    int replayed = 0;
+    int acknowledged = 0;
+    int trials = 0;
+    int old_words = 0;
+
+    $display("reset_access: CTRL and pc0 MARK writes met by rst_n from 0 to 40 ns after reg_req");
+    for (int step = 0; step <= 160; step++) begin
+      real delay_ns = 0.25 * real'(step);
+      int low_cycles = 4 + (step * 11) % 30;
+      bit mark = step % 2 == 1;
+      bit [9:0] address = mark ? channel_address(0, OFFSET_MARK) : ADDRESS_CTRL;
+      bit [31:0] written = mark ? 32'h0000_011a : 32'h0000_0210;
+      bit [31:0] reset_value = mark ? 32'h0 : CTRL_RESET;
+      longint begin_cycle;
+
+      write_ctrl(32'h0000_0121);
+      write_mark(0, 32'h0000_0107);
+      begin_cycle = cycle;
+      if (mark) model[0].mark_write_start(begin_cycle, written);
+      else for (int pc = 0; pc < 2; pc++) model[pc].ctrl_write_begin(begin_cycle);
+      access_meets_core_reset(1'b1, address, written, delay_ns, low_cycles, value, acknowledged_first, fall_ns, ack_ns);
+      reg_read(address, readback, read_begin, read_end);
+      trials++;
+      if (acknowledged_first) acknowledged++;
+      if (readback != written && readback != reset_value) begin
+        fail($sformatf("%s reads %08h after a write of %08h met by rst_n %0.2f ns after reg_req", mark ? "pc0 MARK" : "CTRL",
+                       readback, written, delay_ns));
+      end else if (!acknowledged_first && readback != written) begin
+        lost++;
+        fail($sformatf("%s write of %08h, not yet acknowledged when rst_n fell %0.2f ns after reg_req (low %0d cycles), lost: reads %08h",
+                       mark ? "pc0 MARK" : "CTRL", written, delay_ns, low_cycles, readback));
+      end else if (acknowledged_first && readback == written) begin
+        replayed++;
+        if (fall_ns - ack_ns > latest_replay_ns) latest_replay_ns = fall_ns - ack_ns;
+        if (fall_ns - ack_ns >= 2.0 * period_ns) begin
+          fail($sformatf("%s write acknowledged %0.3f ns before rst_n fell landed again after the reset",
+                         mark ? "pc0 MARK" : "CTRL", fall_ns - ack_ns));
+        end
+      end
+      if (mark) begin
+        model[0].mark_write_finish(cycle);
+        model[0].mark_resolve(cycle, readback);
+      end else begin
+        for (int pc = 0; pc < 2; pc++) model[pc].ctrl_write_end(cycle, readback);
+        ctrl_value = readback;
+      end
+    end
+    $display("reset_access: %0d writes, %0d lost, %0d acknowledged before rst_n fell, %0d of them carried out again (latest %0.3f ns before it)",
+             trials, lost, acknowledged, replayed, latest_replay_ns);
+
+    $display("reset_access: CTRL reads met by a short rst_n from 0 to 40 ns after reg_req");
+    for (int step = 0; step <= 80; step++) begin
+      real delay_ns = 0.5 * real'(step) + 0.1;
+      write_ctrl(32'h0000_0121);
+      access_meets_core_reset(1'b0, ADDRESS_CTRL, 32'h0, delay_ns, 4, value, acknowledged_first, fall_ns, ack_ns);
+      if (value != 32'h0000_0121 && value != CTRL_RESET) begin
+        fail($sformatf("CTRL read met by rst_n %0.2f ns after reg_req returns %08h, neither %08h nor %08h", delay_ns,
+                       value, 32'h0000_0121, CTRL_RESET));
+      end
+      if (value == 32'h0000_0121) old_words++;
+      read_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after a read met by a core reset");
+    end
+    $display("reset_access: 81 reads, %0d returned the word from before the reset", old_words);
+    wait_link_open(400);
+    check_all_registers();
   endtask
 
   task automatic test_workload();
@@ -2215,7 +2364,7 @@ module penticton_ecc_tb;
     case (test_name)
       "workload": watchdog_limit = 60000;
       "registers": watchdog_limit = 120000;
-      "core_reset": watchdog_limit = 120000;
+      "core_reset": watchdog_limit = 200000;
       "random": watchdog_limit = 200000;
       default: watchdog_limit = 80000;
     endcase

@@ -15,7 +15,8 @@ set_clock_uncertainty -setup 25 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # Hold scan and the reset bypass off
-# Both are static in functional operation. The shift mode times the scan paths that scan_en opens.
+# Both are static in functional operation. The shift mode times the scan enable as a signal at 10 ns, and
+# test mode is a constant in either mode.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -86,10 +87,10 @@ set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$register_clock -max $register_half_period [get_ports {scan_out[15]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[15]}]
 
-# Scan enable and test mode, west edge
-set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_clock -max $core_half_period $test_controls
-set_input_delay {*}$core_clock -min 0 $test_controls
+# Scan enable, west edge
+# It is a constant here. The flow frees it after the tree is built, so that hold repair sees its paths.
+set_input_delay {*}$core_clock -max $core_half_period [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # Bound the asynchronous resets
 # Each reset is asserted asynchronously and reaches the registers only through its synchronizer, so it gets

@@ -14,10 +14,10 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 25 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-# Hold the scan path and the reset bypass on
-# Shift selects the scan input of every flop and opens every clock gate, and test mode takes each reset
-# straight from its pin.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the reset bypass on
+# Test mode takes each reset straight from its pin. It is set before the first shift of a test and held until
+# its last capture, so it is a constant here and has no budget. The scan enable switches between shift and
+# capture, so it is timed as a signal.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drive and load every port
@@ -70,10 +70,9 @@ set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$register_clock -max $half_period [get_ports {scan_out[15]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[15]}]
 
-# Scan enable and test mode, west edge
-set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_clock -max $half_period $test_controls
-set_input_delay {*}$core_clock -min 0 $test_controls
+# Scan enable, west edge
+set_input_delay {*}$core_clock -max $half_period [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # Bound the asynchronous resets
 # Each reset is asserted asynchronously, so it gets a delay bound of one core period from the pin in place of

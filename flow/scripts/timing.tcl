@@ -17,9 +17,10 @@ proc read_corners {} {
 }
 
 # Read the constraints of the built tree
-# The port budgets count from the register nearest the mean arrival at each corner. The scan enable and test
-# mode are freed so that hold repair sees the shift paths, but their setup is timed only in the shift mode at
-# 10 ns: at 909 ps the scan enable reaches the reg_clk registers 1 ps after a clk edge.
+# The port budgets count from the register nearest the mean arrival at each corner. The scan enable is freed so
+# that hold repair sees its paths, which sign-off times in the shift mode. Its setup is left to the shift mode
+# at 10 ns, because at 909 ps it reaches the reg_clk registers 1 ps after a clk edge. Test mode is freed as
+# well but has no budget in either mode, so none of its paths is timed.
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_sdc flow/constraints/func.sdc
