@@ -3,7 +3,7 @@ Penticton-ECC design review
 
 The plan of Penticton-ECC was reviewed before design work by working concrete cases through it and keeping
 only the faults that a case could show. Findings R1 to R11 come from the first review, and S1 to S6 from a
-second pass over the plan. Each fix is now part of the Penticton-ECC specification or the Penticton-ECC
+second pass over the plan. P1 and P2 were found at the ports and in the constraints of the released block. Each fix is now part of the Penticton-ECC specification or the Penticton-ECC
 interface guide. The last column says how far the covering test or run has come as of the last change to this file. Every
 bench run named there passes in ``signoff run signoff/penticton_ecc.toml --only lock,design,bench,mutants``,
 and both Murphi models pass in ``make model``.
@@ -56,7 +56,7 @@ In the table, ``tb`` stands for ``tb/penticton_ecc_tb.sv`` with the named ``+tes
      - A tag sent in the first cycle after a core reset was lost, and every later beat was returned under the
        next read's tag. Reads outstanding at a core reset alone did the same.
      - Serious
-     - The tag link has a ready that is low in reset and for a 256-cycle drain after it. A core reset frees
+     - The tag link has a ready that is low in reset and for a 255-cycle drain after it. A core reset frees
        every tag and slot, and a beat that finds no tag is dropped and counted.
      - ``tb +test=core_reset``, ``model/murphi/retry_protocol.m``
      - Specification fixed. Run and model pass.
@@ -136,8 +136,8 @@ In the table, ``tb`` stands for ``tb/penticton_ecc_tb.sv`` with the named ``+tes
        A's beat, which finds no tag, and then queues tag A. Read B's beat takes tag A, and every later read is
        off by one. A command held back instead returns after the drain and takes a new read's tag.
      - Serious
-     - Scheduler rules that a read command is sent only in the cycle its tag is accepted, and that the
-       256-cycle drain covers the PHY's whole read latency from that cycle.
+     - Scheduler rules that a read command is sent only in the cycle its tag is accepted, and that the PHY's
+       read latency from that cycle is at most 255 cycles, which the 255-cycle drain covers.
      - ``tb +test=core_reset`` (tags offered in the first cycle after the reset, late beats of old reads),
        ``model/murphi/retry_protocol.m``
      - Rules in the specification and the interface guide. Run and model pass.
@@ -186,3 +186,22 @@ In the table, ``tb`` stands for ``tb/penticton_ecc_tb.sv`` with the named ``+tes
      - Taps in every row piece in ``tests/floorplan_check.tcl`` and the tap rule of ``signoff run --early``,
        both revisions
      - Fixed in the specification and ``flow/revision_a.tcl``. Both checks pass on both placed revisions.
+   * - P1
+     - A register write that the ``clk`` side had carried out was acknowledged and then lost when ``rst_n``
+       fell before ``reg_ack``. The core reset cleared the done flag a few cycles after it rose, and the
+       ``reg_clk`` side caught that short pulse. After a short reset a read could also run twice and change
+       the word that ``reg_rdata`` was sampling.
+     - Serious
+     - The core reset leaves the register port's done and taken flags alone. A write already done is applied
+       again after the reset, and only a newly taken read loads the word.
+     - ``tb +test=core_reset`` (CTRL and MARK writes met by ``rst_n`` every 0.25 ns from ``reg_req`` to
+       ``reg_ack``, reads met by a short reset)
+     - RTL fixed (``runs/register_port_1.rst``). Run passes, and failed 64 of 161 writes before the fix.
+   * - P2
+     - The shift mode held ``scan_en`` at 1 by case analysis, so no mode timed it, and the switch between
+       shift and capture rested on an unchecked delay.
+     - Serious
+     - ``scan_en`` is timed as a signal in the shift mode at 10 ns. ``test_mode`` stays a constant, since it
+       is static through a test.
+     - Sign-off's timing in the shift mode, both revisions
+     - Constraints fixed (``runs/register_port_1.rst``).

@@ -339,7 +339,7 @@ the register nearest that mean as the reference pin of every port delay (``u_pc0
      - ``reg_clk``, 10 ns
      - 4 ns
      - 0 ns
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``, ``test_mode``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - West
      - ``clk``, 909 ps
      - 454.5 ps
@@ -361,6 +361,10 @@ pin to your register and its setup time, and your path there plus your register'
 at least the minimum. The block counted 25 ps of setup and 8 ps of hold uncertainty inside its own share, with
 5% on-chip variation. It was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output.
 In scan shift, every port on ``clk`` gets half the 10 ns period, 5 ns, and the register port keeps its 4 ns.
+``scan_en`` is held at 0 in functional mode and timed as a signal in scan shift, with 5 ns outside the block and
+a minimum of 0 ns against ``clk``, to the scan flip-flops and clock gates of both clocks. ``test_mode`` has no
+budget. It is 0 in functional mode and 1 throughout a test, from before the first shift to after the last
+capture, so you must not switch it while either clock runs.
 
 The timing model was written without a driving cell, so that your driver applies in its place. Hold at the
 inputs was repaired for a zero-slew edge. Timed flat in the views' own SDC at FF, every data and scan input
@@ -431,11 +435,13 @@ least four cycles of its clock while it is asserted. Counted in rising edges of 
 reach their reset values from the second or third edge after the reset input falls, and leave them from the
 fourth or fifth edge after it rises.
 
-To bring the block up, you assert both resets, run both clocks for at least four cycles and release the resets
-in either order. The write path takes a beat from the first cycle after the core reset ends. The tag link stays
-closed for a drain time of 256 cycles after it, with ``sch_rd_ready_pcN`` at 0, so that a late beat of a read
-from before the reset is dropped and counted rather than returned. Bits 0 and 1 of ``STATUS`` read 1 once the
-tag link of each pseudo-channel is open. A register access made during the core reset waits until it ends.
+At power-up, keep both resets asserted while each clock runs at least four of its cycles, then release them in
+either order. Until ``reg_rst_n`` has acted, the register port's request has no defined value, and a core that
+leaves reset earlier can carry it out as a register write. The write path takes a beat from the first cycle after
+the core reset ends. The tag link stays closed for a drain time of 255 cycles after it, with
+``sch_rd_ready_pcN`` at 0, so that a late beat of a read from before the reset is dropped and counted rather than
+returned. Bits 0 and 1 of ``STATUS`` read 1 once the tag link of each pseudo-channel is open. A register access
+made during the core reset waits until it ends.
 
 A core reset alone forgets every outstanding tag without a release on ``sch_done_valid_pcN``. Reset the
 scheduler and the fabric with the core, or have them treat every read outstanding at the reset as ended. A
@@ -448,7 +454,7 @@ scheduler keeps these rules (Penticton-ECC interface guide, sections Tag link an
 #. It sends a read command to the PHY in the cycle in which the block accepts its tag, never while
    ``sch_rd_ready_pcN`` is 0, and every read returns exactly one beat, in command order.
 #. The PHY's read latency, from the edge that accepted the tag to the edge that takes the beat, is at least 2
-   cycles and less than the drain time of 256 cycles.
+   cycles and at most 255 cycles.
 #. It uses a tag for a new read only after ``sch_done_valid_pcN`` has released it.
 #. It sets ``sch_rd_retry_pcN`` only for the reissue of a tag named by an accepted retry request, and reissues
    each such request exactly once, with the same tag and address.

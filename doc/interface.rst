@@ -27,7 +27,8 @@ Clocks and resets
      - Core reset, active low, asynchronous assertion. It resets everything in the ``clk`` domain.
    * - ``reg_clk``
      - in
-     - Register port clock, 100 MHz, asynchronous to ``clk``.
+     - Register port clock, 100 MHz, asynchronous to ``clk``. ``reg_clk`` may stop while no access is in
+       progress (``reg_req`` and ``reg_ack`` at 0).
    * - ``reg_rst_n``
      - in
      - Register port reset, active low, asynchronous assertion. It resets only the ``reg_clk`` domain.
@@ -47,8 +48,9 @@ of the domain's clock after the reset input changes:
      - From the fourth or fifth edge after the reset input rises
 
 Until the outputs are at their reset values, a transfer can still be accepted, and it is then lost in the
-reset. A clock must run while its reset is asserted, for at least four cycles. "The first cycle after the reset
-ends" is the first cycle in which the domain's outputs may leave their reset values.
+reset. A clock must run while its reset is asserted, for at least four cycles. At power-up, keep both resets
+asserted while each clock runs at least four of its cycles, then release them in either order. "The first cycle
+after the reset ends" is the first cycle in which the domain's outputs may leave their reset values.
 
 When ``test_mode`` is 1 the synchronizers are bypassed and each internal reset follows its reset input
 directly.
@@ -202,18 +204,18 @@ Tag link
 The scheduler gives the block the tag of every read that it issues, in issue order. A tag is accepted at a
 rising edge at which ``sch_rd_valid_pcN`` and ``sch_rd_ready_pcN`` are both 1, and ``sch_rd_tag_pcN`` and
 ``sch_rd_retry_pcN`` are taken with it. The tag queue holds 64 tags. ``sch_rd_ready_pcN`` is 0 while the queue
-is full, while the core is in reset, and for a drain time of 256 cycles after the core reset ends. A beat taken
+is full, while the core is in reset, and for a drain time of 255 cycles after the core reset ends. A beat taken
 at edge ``E`` gives up its place in the queue at edge ``E+1``, so after the queue was full ``sch_rd_ready_pcN``
-rises again from edge ``E+2``. Reads flow at
-one beat per cycle as long as fewer than 64 reads are outstanding between the tag link and the DFI, which at the
-PHY's peak rate of one beat every 1.375 cycles allows a read latency of up to 88 cycles.
+rises again from edge ``E+1``. Reads flow at one beat per cycle as long as fewer than 64 reads are outstanding
+between the tag link and the DFI, which at the PHY's peak rate of one beat every 1.375 cycles allows a read
+latency of up to 86 cycles.
 
 The scheduler must keep these rules, which the block relies on and does not check:
 
 #. The read command is sent to the PHY in the cycle in which its tag is accepted, never before and never
    while ``sch_rd_ready_pcN`` is 0. Every read returns exactly one beat, in command order.
 #. The PHY's read latency, from the edge that accepted the tag to the edge that takes the beat from
-   ``dfi_rddata_pcN``, is at least 2 cycles, and its longest value is less than the drain time of 256 cycles.
+   ``dfi_rddata_pcN``, is at least 2 cycles and at most 255 cycles.
 #. A tag is used for a new read only after ``sch_done_valid_pcN`` has released it. Tags of outstanding reads are
    therefore unique.
 #. ``sch_rd_retry_pcN`` is 1 only for the reissue of a tag named by an accepted retry request. Each accepted
@@ -291,8 +293,8 @@ when the beat arrived. Otherwise it is returned with class 5. A reissued beat is
 
 The block requests the reissue of a tag only after the fabric has accepted that tag's class 4 beat. If the beat
 was accepted at edge ``E``, the request is presented on ``sch_retry_valid_pcN`` from the cycle that starts at
-edge ``E+3`` at the earliest, and later while older requests wait. Requests leave on the retry link in the order
-in which the class 4 beats were accepted. A request is taken at a rising edge at
+edge ``E+3`` or, if an older request still waits then, from the edge that takes the last older one. Requests leave
+on the retry link in the order in which the class 4 beats were accepted. A request is taken at a rising edge at
 which ``sch_retry_valid_pcN`` and ``sch_retry_ready_pcN`` are both 1. While ``sch_retry_valid_pcN`` is 1 and
 ``sch_retry_ready_pcN`` is 0, ``sch_retry_tag_pcN`` does not change.
 
@@ -362,9 +364,11 @@ Register port
 
 Every register port signal is sampled or driven on the rising edge of ``reg_clk``. An access is a four-phase
 handshake. You set ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raise ``reg_req``, and hold all four until
-``reg_ack`` rises. For a read, ``reg_rdata`` is valid while ``reg_ack`` is 1. You then lower ``reg_req``, and the
-block lowers ``reg_ack``. A new access may start once ``reg_ack`` is 0. The access is carried out in the ``clk``
-domain, and an access takes about four to six ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+``reg_ack`` rises. ``reg_write``, ``reg_addr`` and ``reg_wdata`` may be set in the same cycle in which ``reg_req``
+rises. For a read, ``reg_rdata`` is valid while ``reg_ack`` is 1. You then lower ``reg_req``, and the block lowers
+``reg_ack``. A new access may start once ``reg_ack`` is 0. The access is carried out in the ``clk`` domain.
+``reg_ack`` rises at the third or fourth ``reg_clk`` edge after the edge that first samples ``reg_req`` at 1, and
+later only while the core is in reset.
 
 Registers
 ~~~~~~~~~
@@ -385,7 +389,8 @@ its access is acknowledged as usual. Writes to read-only fields are ignored.
      - read/write
      - 0x00000333
      - [0] correction enable pc0, [1] correction enable pc1, [4] retry enable pc0, [5] retry enable pc1, [8]
-       automatic marking enable pc0, [9] automatic marking enable pc1. Other bits read 0.
+       automatic marking enable pc0, [9] automatic marking enable pc1. Other bits read 0. A beat samples the
+       correction and retry enables in its cycle 4 and automatic marking in its cycle 5.
    * - 0x001
      - ``STATUS``
      - read
@@ -435,7 +440,8 @@ its access is acknowledged as usual. Writes to read-only fields are ignored.
      - ``SLOTS``
      - read
      - 0x00000000
-     - [6:0] raw store slots held for a retry
+     - [6:0] raw store slots kept for the reissue of a class 4 beat (slots reserved by beats in flight are not
+       counted)
 
 The counters are 32 bits wide and stop at 0xFFFFFFFF. Each counts the beats of its pseudo-channel as they are
 written into the return buffer (``CORRECTED``, ``UNCORRECTABLE``), as requests are taken (``RETRIES``), as beats
@@ -448,8 +454,9 @@ the mark and sets [5:0] to 0. A write with [8] = 1 and [5:0] above 35 is ignored
 The error log keeps the first event after it was cleared. Its events are 1 for a beat returned with class 4 or
 5, 2 for a persistent pin that set the mark, and 3 for a persistent pin found while a mark was already set or
 automatic marking was off. The pin field is 0 for event 1. ``LOG_SYNDROME`` holds the syndromes of the beat of
-the stored event, which is the reissued beat for events 2 and 3. An event that arrives while [0] is 1 sets [1]
-and is not stored. A write to ``LOG_INFO`` clears the log, ``LOG_SYNDROME`` included.
+the stored event, which is the reissued beat for events 2 and 3. Events are logged in the order in which their
+beats were taken from the PHY. An event that arrives while [0] is 1 sets [1] and is not stored. A write to
+``LOG_INFO`` clears the log, ``LOG_SYNDROME`` included.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -475,6 +482,9 @@ Requests that meet
      - The reissued beat reads and releases the slot in its cycle 1. A first-issue beat taken two cycles later
        or after can reserve it, and writes it in its own cycle 1, after the read. Each beat uses the single port
        once, in its cycle 1, so no access ever waits.
+   * - A raw store slot released by a first-issue beat and wanted by a new beat
+     - A slot that a first-issue beat releases in its cycle 5 can be reserved by a beat taken six cycles later or
+       after.
    * - A retry request and a tag release for one tag
      - A class 4 beat gives a retry request and never a release. The release of that tag follows its reissued
        beat.
@@ -499,11 +509,14 @@ beat was already delivered. A retry request taken before the reset may still be 
 ``sch_retry_valid``, ``sch_done_valid`` and ``dfi_wrdata_en`` are 0, and ``fab_wr_ready`` and ``sch_rd_ready``
 are 0. A register access made while the core is in reset waits, and is carried out after the core reset ends.
 An access that is in progress when the core reset is asserted, and not yet acknowledged, is also carried out
-after the reset ends, so a write then applies to the reset values.
+after the reset ends, so a write then applies to the reset values. A read then returns the value from before or
+after the reset. A write acknowledged less than two ``clk`` cycles before ``rst_n`` falls can also be carried
+out again after the reset.
 
 A register port reset alone (``reg_rst_n``) lowers ``reg_ack`` and abandons the access in progress. That access
-may or may not have taken effect. Every register keeps its value, and the core goes on with its traffic. While
-``reg_rst_n`` is asserted, no access is taken.
+may or may not have taken effect. It takes effect, if at all, before the next access is carried out. Every
+register keeps its value, and the core goes on with its traffic. While ``reg_rst_n`` is asserted, no access is
+taken.
 
 Test ports
 ----------
@@ -522,7 +535,7 @@ Test ports
    * - ``test_mode``
      - in
      - 1
-     - Bypasses the reset synchronizers
+     - Bypasses the reset synchronizers. It must not change while either clock runs.
    * - ``scan_in``
      - in
      - 16

@@ -316,8 +316,8 @@ slot rules are:
 #. A reissued beat whose tag holds no slot, for example after a core reset, is decoded as usual without a raw
    compare.
 
-A slot released by a reissued beat may be reserved in the same cycle by the next beat. The reissued beat reads
-the slot in its cycle 1 and the next beat writes it one cycle later, in its own cycle 1.
+The reissued beat reads and releases the slot in its cycle 1. A first-issue beat taken two cycles later or after
+can reserve it, and writes it in its own cycle 1, after the read.
 
 Poison and retry
 ~~~~~~~~~~~~~~~~
@@ -351,10 +351,10 @@ Scheduler rules
 The block sees no addresses and cannot check the scheduler, so your scheduler must keep the rules that the
 interface guide lists. Tags and data stay correct only with these two of them:
 
-- A read command is sent to the PHY only in the cycle in which its tag is accepted, and the drain time of 256
-  cycles after a core reset covers the PHY's whole read latency from that cycle. A tag that waited while
-  ``sch_rd_ready_pcN`` was low could otherwise be taken by the beat of a later read, and every following read
-  would be returned under the wrong tag.
+- A read command is sent to the PHY only in the cycle in which its tag is accepted, and the PHY's read latency
+  from that cycle is at least 2 cycles and at most 255 cycles, so that the drain time of 255 cycles after a core
+  reset covers it. A tag that waited while ``sch_rd_ready_pcN`` was low could otherwise be taken by the beat of
+  a later read, and every following read would be returned under the wrong tag.
 - No write to an address is issued until ``sch_done_valid_pcN`` has been given for every earlier read of that
   address. Without this rule the reissue of a read could return the data of a younger write as clean, and the
   raw compare could mark a healthy pin.
@@ -443,7 +443,7 @@ synchronous to the clock and are timed as ordinary paths to every flip-flop that
 flip-flop, an asynchronous assertion could reach some of the flip-flops with synchronous reset before a clock
 edge and others after it. A poisoned beat could then leave with ``fab_rd_valid_pcN`` still high and its
 poison already cleared. The third flip-flop samples the asynchronously cleared second stage, so it may see
-the assertion one edge late, which is why the interface guide allows the first or second edge.
+the assertion one edge late, which is why the interface guide allows the second or third edge.
 
 Every other flip-flop uses a synchronous reset, because the ASAP7 scan flip-flops have no asynchronous reset.
 Data registers behind clock gates have no reset. A clock must run for at least four cycles while its reset is
@@ -451,9 +451,19 @@ asserted. No port accepts a transfer while the logic behind it is in reset.
 
 A core reset alone clears the tag queue, the slots, the completion queue, every beat in both pipes, the marks,
 the counters, the error logs and ``CTRL``. Every outstanding tag is forgotten without ``sch_done``. The tag
-link stays closed for the 256-cycle drain after the reset ends, and a late DFI beat of an old read that
-arrives in that time finds the tag queue empty and is dropped and counted. The write path accepts a beat from
-the first cycle after the reset. A register access waits until the core reset ends.
+link stays closed for the 255-cycle drain after the reset ends, and a late DFI beat of an old read that
+arrives in that time finds the tag queue empty and is dropped and counted. Such a beat arrives at most 255 edges
+after the edge that accepted its tag, and the first cycle after the reset starts at least five edges after the
+last edge that can accept a tag, so every such beat comes before the tag link opens. The write path accepts a
+beat from the first cycle after the reset. A register access waits until the core reset ends.
+
+The core reset leaves the register port's done flag, its taken flag and the captured command alone, so the
+``reg_clk`` side always sees a whole done. An access that the reset cut short before it was done is taken again
+after the reset. A write that the core had already carried out is applied once more from the captured command,
+because the reset cleared it, even when ``reg_clk`` has acknowledged it in the meantime. A read that had already
+loaded its word keeps it, and only a newly taken read loads the word, so ``reg_rdata`` never samples a word that
+is changing. The port reset, synchronized into the ``clk`` domain, cancels a pending repeat at power-up and when
+it abandons the access.
 
 A register port reset alone lowers ``reg_ack`` and abandons the access in progress, which may or may not have
 taken effect. The registers keep their values and the core continues its traffic. The ``reg_clk`` side's
