@@ -30,40 +30,46 @@ The change in ``rtl/ecc_register_port.sv``:
 
 The bench's ``core_reset`` run gained ``test_reset_access``. It writes ``CTRL`` and pc0's ``MARK`` with
 ``rst_n`` falling at every 0.25 ns from 0 to 40 ns after ``reg_req`` rises (each register every 0.5 ns), moved
-40 ps off any ``clk`` edge, with the reset held 4 to 33 cycles. It reads the register back after the reset. A
-write not yet acknowledged when ``rst_n`` fell must read back, and one acknowledged before may read back only
-if ``rst_n`` fell less than two ``clk`` cycles after ``reg_ack``. It then reads ``CTRL`` = 0x121 with a 4-cycle
-reset at every 0.5 ns, and the word must be 0x121 or 0x333. In the reference model a core reset keeps an open
-``MARK`` write open, since the block now carries it out after the reset.
+40 ps off any ``clk`` edge, with the reset held 4 to 33 cycles. Each ``reg_clk`` low phase is stretched by
+90 ps during these writes, so that ``reg_ack`` rises at a different phase of ``clk`` in each trial. The test
+reads the register back after the reset. A write not yet acknowledged when ``rst_n`` fell must read back, and
+one acknowledged before may read back only if ``rst_n`` fell less than two ``clk`` cycles after ``reg_ack``.
+It then reads ``CTRL`` = 0x121 with a 4-cycle reset at every 0.5 ns, and the word must be 0x121 or 0x333. In
+the reference model a core reset keeps an open ``MARK`` write open, since the block now carries it out after
+the reset.
 
 Verilator 5.046, the bench's own build options, seed 1, run ``+test=core_reset``:
 
 .. code-block:: text
 
    RTL of 463a82d:
-   reset_access: 161 writes, 64 lost, 20 acknowledged before rst_n fell, 0 of them carried out again
-   reset_access: 81 reads, 26 returned the word from before the reset
-   ERROR     CTRL write of 00000210, not yet acknowledged when rst_n fell 13.50 ns after reg_req (low 28 cycles), lost: reads 00000333
+   reset_access: 161 writes, 63 lost, 19 acknowledged before rst_n fell, 0 of them carried out again
+   reset_access: 81 reads, 25 returned the word from before the reset
    ERROR pc0 MARK write of 0000011a, not yet acknowledged when rst_n fell 14.25 ns after reg_req (low 31 cycles), lost: reads 00000000
-   BENCH FAIL: 64 failures in test core_reset
+   BENCH FAIL: 63 failures in test core_reset
 
    RTL of f501735:
-   reset_access: 161 writes, 0 lost, 20 acknowledged before rst_n fell, 0 of them carried out again
-   reset_access: 81 reads, 66 returned the word from before the reset
+   reset_access: 161 writes, 0 lost, 19 acknowledged before rst_n fell, 3 of them carried out again (latest 0.640 ns before it)
+   reset_access: 81 reads, 67 returned the word from before the reset
    BENCH PASS
 
-The run grew from 16,178 to 99,189 cycles, 0.86 s. The other eleven runs pass unchanged.
-``signoff run signoff/penticton_ecc.toml --only lock,design,bench,coverage,mutants -j 4`` at f501735 passed
-(bench 281.6 Gb/s both ways). One control mutant survives, 95, bit 28 of a saturating counter stuck at 0, which
-is the earlier survivor 94 under a new number and which the counter span check catches. A draw on the new RTL
-with the bench before ``test_reset_access`` had also left 93 alive, the clear of ``replay_due`` stuck at 1.
-The new run kills it. ``tests/reset_xcheck.sh`` passed, with 21 control outputs known in 189 samples.
+   RTL of f501735 with replay_due set for any captured write at a reset:
+   ERROR pc0 MARK write acknowledged 1.890 ns before rst_n fell landed again after the reset
+   ERROR     CTRL write acknowledged 2.140 ns before rst_n fell landed again after the reset
 
-What the bench does not reach: its ``clk`` and ``reg_clk`` keep nearly one phase, so ``reg_ack`` always rises
-15 ps before a ``clk`` edge and no acknowledged write fell in the replay window. The window (``rst_n`` falling
-before the first ``clk`` edge after the ``reg_clk`` edge that raises ``reg_ack``, one cycle more if the request
-synchronizer resolves late) rests on reading the RTL. The reads show no torn word, but a bench at the ports
-cannot see a word that changes at the sampling edge.
+The last run shows the window check failing on a bad input. The run grew from 16,178 to 99,719 cycles, under
+1 s, and the other eleven runs pass unchanged. Before the stretch was added, ``reg_ack`` always rose 15 ps
+before a ``clk`` edge and no acknowledged write fell in the window.
+
+``signoff run signoff/penticton_ecc.toml --only lock,design,bench,coverage,mutants -j 4`` passed at f501735,
+before the stretch (bench 281.6 Gb/s both ways). One control mutant survives, 95, bit 28 of a saturating counter
+stuck at 0, which is the earlier survivor 94 under a new number and which the counter span check catches. A
+draw on the new RTL with the bench before ``test_reset_access`` had also left 93 alive, the clear of
+``replay_due`` stuck at 1. The new run kills it. ``tests/reset_xcheck.sh`` passed, with 21 control outputs
+known in 189 samples.
+
+A bench at the ports cannot see a word of ``reg_rdata`` that changes at its sampling edge. That the word stays
+still while ``done_flag`` is up rests on reading the RTL.
 
 Scan enable
 -----------

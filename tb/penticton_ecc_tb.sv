@@ -855,10 +855,13 @@ module penticton_ecc_tb;
     end
   end
 
+  // Stretch each reg_clk low phase by this much to turn its phase against clk
+  real reg_clk_stretch_ns = 0.0;
+
   initial begin
     #2.7;
     forever begin
-      #5.0 reg_clk = 1'b1;
+      #(5.0 + reg_clk_stretch_ns) reg_clk = 1'b1;
       #5.0 reg_clk = 1'b0;
     end
   end
@@ -2133,7 +2136,8 @@ module penticton_ecc_tb;
     int trials = 0;
     int old_words = 0;
 
-    $display("reset_access: CTRL and pc0 MARK writes met by rst_n from 0 to 40 ns after reg_req");
+    $display("reset_access: CTRL and pc0 MARK writes met by rst_n from 0 to 40 ns after reg_req, reg_clk turning");
+    reg_clk_stretch_ns = 0.09;
     for (int step = 0; step <= 160; step++) begin
       real delay_ns = 0.25 * real'(step);
       int low_cycles = 4 + (step * 11) % 30;
@@ -2175,6 +2179,7 @@ module penticton_ecc_tb;
         ctrl_value = readback;
       end
     end
+    reg_clk_stretch_ns = 0.0;
     $display("reset_access: %0d writes, %0d lost, %0d acknowledged before rst_n fell, %0d of them carried out again (latest %0.3f ns before it)",
              trials, lost, acknowledged, replayed, latest_replay_ns);
 
