@@ -196,7 +196,7 @@ In the table, ``tb`` stands for ``tb/penticton_ecc_tb.sv`` with the named ``+tes
        again after the reset, and only a newly taken read loads the word.
      - ``tb +test=core_reset`` (CTRL and MARK writes met by ``rst_n`` every 0.25 ns from ``reg_req`` to
        ``reg_ack``, reads met by a short reset)
-     - RTL fixed (``runs/register_port_1.rst``). Run passes, and failed 64 of 161 writes before the fix.
+     - RTL fixed (``runs/register_port_1.rst``). Run passes, and lost 63 of 161 writes before the fix.
    * - P2
      - The shift mode held ``scan_en`` at 1 by case analysis, so no mode timed it, and the switch between
        shift and capture rested on an unchecked delay.
