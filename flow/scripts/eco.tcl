@@ -229,9 +229,56 @@ source flow/scripts/split.tcl
 puts "ECO: wide nets at 280 ps of slew or more on the routed wires:"
 puts "ECO: [split_wide_nets [wide_net_pins_near_limit 280 32] 32 24 ECO] driver clones placed"
 
+# Take the hold buffers off the enables of late clock gates
+# Hold repair buffers the stem of an input that reaches both registers and a clock gate's enable, and the gate
+# then misses setup: fab_rd_ready_pc1 fans out to pc1's output registers and, through four gates, to the
+# enables of its skid and output gates, and revision B's ECO ended at -66.9 ps on a skid gate behind 107 ps of
+# hold buffers on that stem (runs/signoff_14.rst). Each hold buffer on an enable path under 50 ps of setup at
+# the slow corner is removed before the repairs, and the nets of those paths are kept from hold repair, so that
+# it buffers the branches to the registers that need the delay. The pin rounds below may then buffer a
+# register's own pin.
+proc gate_enable_paths {} {
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 50] {
+    if {[string match */ENA [get_full_name [get_property $path endpoint]]]} {
+      lappend paths $path
+    }
+  }
+  return $paths
+}
+set stem_buffers {}
+foreach path [gate_enable_paths] {
+  foreach point [get_property $path points] {
+    if {[regexp {^(hold[0-9]+)/} [get_full_name [get_property $point pin]] -> buffer]} {
+      dict set stem_buffers $buffer 1
+    }
+  }
+}
+foreach buffer [dict keys $stem_buffers] {
+  remove_buffers [get_cells $buffer]
+}
+puts "ECO: [dict size $stem_buffers] hold buffers removed from clock gate enables: [dict keys $stem_buffers]"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
+set gate_nets {}
+foreach path [gate_enable_paths] {
+  foreach point [get_property $path points] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if {$net ne ""} {
+      dict set gate_nets [get_full_name $net] $net
+    }
+  }
+}
+if {[dict size $gate_nets]} {
+  set_dont_touch [dict values $gate_nets]
+}
+puts "ECO: [dict size $gate_nets] nets on clock gate enables under 50 ps kept from hold repair"
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {[dict size $gate_nets]} {
+  unset_dont_touch [dict values $gate_nets]
+}
 set hold_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
   set endpoints [hold_endpoints $hold_margin]
