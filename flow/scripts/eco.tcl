@@ -255,8 +255,24 @@ foreach path [gate_enable_paths] {
     }
   }
 }
+# Reconnect each buffer's loads to its input net by hand, since remove_buffers stops the incremental global
+# route (GRT-0703) on the merged net.
 foreach buffer [dict keys $stem_buffers] {
-  remove_buffers [get_cells $buffer]
+  set inst [$block findInst $buffer]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
 }
 puts "ECO: [dict size $stem_buffers] hold buffers removed from clock gate enables: [dict keys $stem_buffers]"
 
