@@ -247,12 +247,23 @@ proc gate_enable_paths {} {
   }
   return $paths
 }
-set stem_buffers {}
-foreach path [gate_enable_paths] {
-  foreach point [get_property $path points] {
-    if {[regexp {^(hold[0-9]+)/} [get_full_name [get_property $point pin]] -> buffer]} {
-      dict set stem_buffers $buffer 1
+proc gate_enable_pins {} {
+  set names {}
+  foreach path [gate_enable_paths] {
+    foreach point [get_property $path points] {
+      if {$point eq "NULL" || [catch {get_full_name [get_property $point pin]} name]} {
+        continue
+      }
+      dict set names $name 1
     }
+  }
+  return [dict keys $names]
+}
+set stem_buffers {}
+set gate_pins [gate_enable_pins]
+foreach name $gate_pins {
+  if {[regexp {^(hold[0-9]+)/} $name -> buffer]} {
+    dict set stem_buffers $buffer 1
   }
 }
 # Reconnect each buffer's loads to its input net by hand, since remove_buffers stops the incremental global
@@ -279,12 +290,17 @@ puts "ECO: [dict size $stem_buffers] hold buffers removed from clock gate enable
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 set gate_nets {}
-foreach path [gate_enable_paths] {
-  foreach point [get_property $path points] {
-    set net [get_nets -quiet -of_objects [get_property $point pin]]
-    if {$net ne ""} {
-      dict set gate_nets [get_full_name $net] $net
-    }
+foreach name [lsort -unique [concat $gate_pins [gate_enable_pins]]] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set gate_nets [get_full_name $net] $net
   }
 }
 if {[dict size $gate_nets]} {
