@@ -292,13 +292,7 @@ repair_timing -setup -repair_tns 100
 set gate_nets {}
 foreach name [lsort -unique [concat $gate_pins [gate_enable_pins]]] {
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
+  set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
   if {$net ne ""} {
     dict set gate_nets [get_full_name $net] $net
   }
