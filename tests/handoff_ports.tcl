@@ -18,14 +18,16 @@ set uncertainty_hold 8.0
 
 # Class a port by its name
 # Returns class, clock and maximum external delay in ps. The data budgets are the specification's, the scan
-# ports get half of their chain's clock period as the functional constraints give them, and the scan enable
-# and test mode are held at 0 in the functional mode. Chain 15 holds the reg_clk registers.
+# ports get half of their chain's clock period as the functional constraints give them, and the scan enable is
+# held at 0 in the functional mode. Test mode is a constant in every mode and has no budget. Chain 15 holds the
+# reg_clk registers.
 proc port_class {name} {
   switch -regexp -matchvar match -- $name {
     {^(clk|reg_clk)$} { return [list clock {} {}] }
     {^rst_n$} { return [list reset clk {}] }
     {^reg_rst_n$} { return [list reset reg_clk {}] }
-    {^(scan_en|test_mode)$} { return [list test clk 454.5] }
+    {^scan_en$} { return [list test clk 454.5] }
+    {^test_mode$} { return [list constant {} {}] }
     {^scan_(in|out)\[15\]$} { return [list scan reg_clk 5000.0] }
     {^scan_(in|out)\[([0-9]|1[0-4])\]$} { return [list scan clk 454.5] }
     {^dfi_} { return [list data clk 320.0] }

@@ -69,7 +69,7 @@ foreach bterm [$block getBTerms] {
   if {$side eq "input" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
     lappend unconnected $port
   }
-  if {$class in {clock reset}} {
+  if {$class in {clock reset constant}} {
     if {[dict exists $delays $port]} {
       lappend faults "$port ($class) has a port delay"
     }

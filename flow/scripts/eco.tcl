@@ -69,15 +69,27 @@ proc rename_spef_nets {source target renamed} {
 # where the last trunk net reaches the tap (M6.W.3, runs/signoff_a.rst). Each trunk net now keeps the double
 # width and spacing only on the layer that it runs on, and a net whose rule changes is routed again within
 # its guides.
+# The north run on M7 needs a wrong-way M7 jog where the tap was legalized off the corner buffer's column, and
+# a double-width wrong-way M7 wire breaks M7.W.3 (signoff_b_14, 5.3 um jog), so that net then keeps the
+# default width.
 set rerouted_trunks {}
 foreach {name layer} {clock_trunk_0_net M6 clock_trunk_1_net M7} {
   set net [$block findNet $name]
   set rule [$net getNonDefaultRule]
-  if {$net eq "NULL" || $rule eq "NULL" || [$rule getName] eq "clock_trunk_$layer"} {
+  set width 0.064
+  if {$name eq "clock_trunk_1_net"} {
+    set corner_x [lindex [[$block findInst clock_trunk_1] getLocation] 0]
+    set tap_x [lindex [[$block findInst clock_tap] getLocation] 0]
+    if {$corner_x != $tap_x} {
+      set width 0.032
+    }
+  }
+  set ndr_name [expr {$width == 0.064 ? "clock_trunk_$layer" : "clock_trunk_${layer}_single"}]
+  if {$net eq "NULL" || $rule eq "NULL" || [$rule getName] eq $ndr_name} {
     continue
   }
-  create_ndr -name clock_trunk_$layer -width [list $layer 0.064] -spacing [list $layer 0.064]
-  assign_ndr -ndr clock_trunk_$layer -net $name
+  create_ndr -name $ndr_name -width [list $layer $width] -spacing [list $layer 0.064]
+  assign_ndr -ndr $ndr_name -net $name
   lappend rerouted_trunks $net
 }
 puts "ECO: [llength $rerouted_trunks] trunk nets get the double width on their run layer alone"
@@ -267,11 +279,22 @@ foreach name $gate_pins {
   }
 }
 # Reconnect each buffer's loads to its input net by hand, since remove_buffers stops the incremental global
-# route (GRT-0703) on the merged net.
+# route (GRT-0703) on the merged net. A buffer straight behind an input port is the port's only buffer, which
+# sign-off requires (fab_rd_ready_pc0 and fab_rd_ready_pc1 were left bare in signoff_a_17 and signoff_b_14),
+# so it stays and gets its SLVT twin of the same outline.
 foreach buffer [dict keys $stem_buffers] {
   set inst [$block findInst $buffer]
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm Y] getNet]
+  if {[llength [$input_net getBTerms]]} {
+    set fast [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+    if {$fast ne "NULL"} {
+      $inst swapMaster $fast
+    }
+    dict unset stem_buffers $buffer
+    puts "ECO: $buffer stays behind its port as [[$inst getMaster] getName]"
+    continue
+  }
   set loads {}
   foreach iterm [$output_net getITerms] {
     if {[$iterm isInputSignal]} {
