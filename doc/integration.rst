@@ -7,10 +7,13 @@ and gives the neighbouring channel a strip along its east edge. You place 80 ins
 slot, with the DFI pins facing the PHY (south), the fabric pins facing the fabric (north) and the scheduler pins
 facing the channel's scheduler (west).
 
-The figures in these notes come from the release build, a clean build of both revisions from an empty build
-folder. Its final databases are the runs ``final_a_18`` and ``final_b_16``, their views ``views_a_8`` and
-``views_b_7``, and their sign-off runs ``signoff_a_16`` and ``signoff_b_13``. The release runs ``release_a_1``
-and ``release_b_1`` signed off the same files again and gave the same figures. Every figure that can be read
+The figures in these notes come from a clean build of both revisions from an empty build folder, described in
+the run record "Both revisions laid out again for the register port repair". It replaces the release build,
+because the register port changed: a register write could be lost across a core reset, and the RTL is fixed.
+Its final databases are the runs ``final_a_19`` and ``final_b_17``, their views ``views_a_9`` and
+``views_b_8``, and their sign-off runs ``signoff_a_17`` and ``signoff_b_14``. Both sign-off runs read FAIL.
+In each, one port meets logic with no buffer between (``fab_rd_ready_pc0`` in A, ``fab_rd_ready_pc1`` in B),
+and revision B also has two markers of the DRC rule M7.W.3. Every figure that can be read
 from a final database or its views is printed by the probe ``flow/probes/integration_figures.tcl`` or by the
 Liberty check (see `Figures`_), and each table names the run it was read from.
 
@@ -24,21 +27,21 @@ Both revisions have their origin at the southwest corner and the same height. Wh
 place of revision A at the same origin, the north, south and west pins and ``clk`` fall on the same points, and
 the east 13.824 um of revision A's slot is free for the neighbouring channel.
 
-.. list-table:: Outline (probe on ``final_a_18`` and ``final_b_16``)
+.. list-table:: Outline (probe on ``final_a_19`` and ``final_b_17``)
    :header-rows: 1
 
    * - Figure
      - Revision A
      - Revision B
    * - Die
-     - 273.888 x 142.560 um
-     - 260.064 x 142.560 um
+     - 273.456 x 142.560 um
+     - 259.632 x 142.560 um
    * - Die area
-     - 39,045.5 um2
-     - 37,074.7 um2
+     - 38,983.9 um2
+     - 37,013.1 um2
    * - Core (rows and cells)
-     - x 2.160 to 271.728 um, y 2.160 to 140.400 um
-     - x 2.160 to 257.904 um, y 2.160 to 140.400 um
+     - x 2.160 to 271.296 um, y 2.160 to 140.400 um
+     - x 2.160 to 257.472 um, y 2.160 to 140.400 um
    * - SRAM macros
      - 8 in R0 (pc1), 8 in MY (pc0)
      - 8 in R0, 8 in MY
@@ -50,7 +53,7 @@ outer macros flush with the new east edge and the east pins respaced.
 Orientation
 ~~~~~~~~~~~
 
-Place the block in R0, the orientation in which it was built and signed off. The north and south pins are on
+Place the block in R0, the orientation in which it was built. The north and south pins are on
 M5 and the east and west pins on M4, so every pin meets its edge on a layer that runs across that edge. The
 supply straps run north on M7 so that your M8 straps, which run east to west, cross them.
 
@@ -69,7 +72,7 @@ tracks only with its origin 0.024 um off the grid that serves R0. No run has che
 Pins
 ~~~~
 
-.. list-table:: Pins by edge (probe on ``final_a_18`` and ``final_b_16``)
+.. list-table:: Pins by edge (probe on ``final_a_19`` and ``final_b_17``)
    :header-rows: 1
 
    * - Edge
@@ -82,13 +85,13 @@ Pins
      - ``clk``, ``dfi_*`` of both pseudo-channels
      - M5
      - 1,157
-     - x 2.352 to 254.616 um
+     - x 2.352 to 254.232 um
      - Same coordinates
    * - North
      - ``fab_*`` of both pseudo-channels
      - M5
      - 1,054
-     - x 2.256 to 254.616 um
+     - x 2.256 to 254.232 um
      - Same coordinates
    * - West
      - ``sch_*``, ``rst_n``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
@@ -103,8 +106,8 @@ Pins
      - y 3.024 to 139.560 um
      - Respaced, y 78.624 to 140.040 um
 
-Every north and south pin lies west of 254.716 um, 93% of revision A's width, so the same pins fit revision B.
-``tests/pin_compare.tcl`` compared the final databases of both revisions in the checks of ``signoff_a_16``. It
+Every north and south pin lies west of 254.314 um, 93% of revision A's width, so the same pins fit revision B.
+``tests/pin_compare.tcl`` compared the final databases of both revisions in the checks of ``signoff_a_17``. It
 found the 1,054 north, 1,157 south and 89 west pins identical, ``clk`` included, and the 79 east pins moved. The
 west pins use only the span above pc0's raw store macros, which stand against the west edge. Every port has a
 register next to its pin.
@@ -118,7 +121,7 @@ Block grid
 The block's supply pins are its M7 straps. They run north over the core and alternate between ``VSS`` and
 ``VDD`` every 5.4 um, so each net has one strap every 10.8 um. Nothing of the block lies above M7.
 
-.. list-table:: M7 straps (probe on ``final_a_18`` and ``final_b_16``)
+.. list-table:: M7 straps (probe on ``final_a_19`` and ``final_b_17``)
    :header-rows: 1
 
    * - Figure
@@ -147,7 +150,7 @@ You feed the block from M8 straps that run east to west over it, with a via at e
 strap of the same net. The static IR analysis placed its sources at exactly these crossings
 (``flow/scripts/power_sources.tcl``, ``signoff/power_sources_a.toml`` and ``signoff/power_sources_b.toml``).
 
-.. list-table:: M8 straps that the IR analysis assumed (probe on ``final_a_18`` and ``final_b_16``)
+.. list-table:: M8 straps that the IR analysis assumed (probe on ``final_a_19`` and ``final_b_17``)
    :header-rows: 1
 
    * - Net
@@ -194,20 +197,20 @@ power to the macro models' own (``[power] macro_mw`` of the limits).
    :header-rows: 1
 
    * - Figure
-     - Revision A (``signoff_a_16``)
-     - Revision B (``signoff_b_13``)
+     - Revision A (``signoff_a_17``)
+     - Revision B (``signoff_b_14``)
    * - Block power
-     - 173.3 mW
-     - 174.1 mW
+     - 173.5 mW
+     - 173.7 mW
    * - Macro power within it
      - 121.2 mW
      - 121.2 mW
    * - ``VSS`` drop
-     - 2.62% (18.3 mV)
-     - 2.71% (18.9 mV)
+     - 2.62% (18.4 mV)
+     - 2.74% (19.2 mV)
    * - ``VDD`` drop
-     - 2.25%
-     - 2.60%
+     - 2.23%
+     - 2.49%
 
 The limit is 3% of the supply on each net, 21 mV. The block is hardened flat and uses the whole 3% itself,
 measured from the M8 crossings as ideal sources. The drop of your grid down to those crossings therefore adds to
@@ -225,8 +228,8 @@ to the centre of the registers, and the tree is balanced from there. ``reg_clk``
 enters on the east edge on M4 (y 22.272 um in revision A, 87.264 um in revision B) and has its own small tree
 beside the register port.
 
-.. list-table:: ``clk`` insertion delay from a zero-slew edge at the pin (probe on ``final_a_18`` and
-   ``final_b_16`` with ``views_a_8`` and ``views_b_7``)
+.. list-table:: ``clk`` insertion delay from a zero-slew edge at the pin (probe on ``final_a_19`` and
+   ``final_b_17`` with ``views_a_9`` and ``views_b_8``)
    :header-rows: 1
 
    * - Corner
@@ -235,26 +238,27 @@ beside the register port.
      - Revision B, all sinks
      - Revision B, mean of the registers
    * - SS
-     - 272.3 to 325.3 ps
-     - 299.3 ps
-     - 265.7 to 325.2 ps
-     - 294.0 ps
+     - 264.9 to 332.6 ps
+     - 300.6 ps
+     - 269.1 to 337.2 ps
+     - 301.5 ps
    * - TT
-     - 212.5 to 257.4 ps
-     - 234.0 ps
-     - 205.1 to 260.5 ps
-     - 229.4 ps
+     - 209.4 to 263.9 ps
+     - 235.1 ps
+     - 207.0 to 270.4 ps
+     - 235.9 ps
    * - FF
-     - 176.8 to 224.8 ps
-     - 199.2 ps
-     - 171.9 to 230.9 ps
-     - 195.0 ps
+     - 177.7 to 232.7 ps
+     - 200.1 ps
+     - 173.0 to 233.8 ps
+     - 200.8 ps
 
-The sinks are the 18,387 registers and the 26 SRAM clock pins. Each arrival is taken midway between the early
-and the late path. ``reg_clk`` reaches its 58 registers after 102.2 to 109.3 ps at SS in revision A and 94.9 to
-101.0 ps in revision B. The specification's cap of 350 ps at SS is judged with ``clk`` driven from a
-``BUFx2_ASAP7_75t_R``, which adds about 13 ps at SS. On the same databases ``tests/tree_check.tcl`` read 285.5
-to 338.4 ps (A) and 278.8 to 338.4 ps (B) in the checks of ``signoff_a_16``.
+The sinks are the 18,391 registers and the 26 SRAM clock pins. Each arrival is taken midway between the early
+and the late path. ``reg_clk`` reaches its 58 registers after 97.6 to 105.8 ps at SS in revision A and 92.8 to
+126.3 ps in revision B. The specification's cap of 350 ps at SS is judged with ``clk`` driven from a
+``BUFx2_ASAP7_75t_R``, which adds about 13 ps at SS. On the same databases ``tests/tree_check.tcl`` read 278.1
+to 345.7 ps (A) and 282.3 to 350.4 ps (B) in the checks of ``signoff_a_17``, so revision B is 0.4 ps over the
+cap.
 
 Timing model and your tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,42 +267,42 @@ The timing model describes the block from its ``clk`` pin. Its clock-to-output a
 include the block's own insertion delay, and its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 ``clk`` state that delay.
 
-.. list-table:: Timing model at SS, ``clk`` arcs (probe on ``views_a_8`` and ``views_b_7``)
+.. list-table:: Timing model at SS, ``clk`` arcs (probe on ``views_a_9`` and ``views_b_8``)
    :header-rows: 1
 
    * - Arc
      - Revision A
      - Revision B
    * - Clock tree path on ``clk``, rising, min and max
-     - 266.2 and 329.5 ps
-     - 258.9 and 332.3 ps
+     - 258.3 and 340.5 ps
+     - 262.4 and 341.8 ps
    * - Setup of the ``dfi_*`` inputs
-     - -170.5 to -36.8 ps
-     - -135.3 to -29.9 ps
+     - -168.0 to -24.8 ps
+     - -156.5 to -34.3 ps
    * - Hold of the ``dfi_*`` inputs
-     - 116.1 to 213.4 ps
-     - 102.5 to 183.8 ps
+     - 116.6 to 208.9 ps
+     - 147.1 to 222.6 ps
    * - Clock to ``dfi_*`` outputs at 5 fF
-     - 426.8 to 518.7 ps
-     - 404.1 to 484.4 ps
+     - 432.2 to 503.6 ps
+     - 425.9 to 520.9 ps
    * - Clock to ``fab_*`` outputs at 5 fF
-     - 428.8 to 626.5 ps
-     - 425.5 to 635.2 ps
+     - 431.3 to 609.0 ps
+     - 425.2 to 597.8 ps
    * - Clock to ``sch_*`` outputs at 5 fF
-     - 435.4 to 646.0 ps
-     - 420.1 to 584.5 ps
+     - 434.4 to 593.4 ps
+     - 434.9 to 610.2 ps
 
 A negative setup and a hold of more than 100 ps show that the block's registers take each edge about 300 ps
-after its pin does. The clock tree path arcs at TT are 207.7 and 261.4 ps (A) and 200.5 and 264.9 ps (B), and at FF 173.1 and
-228.1 ps (A) and 168.7 and 234.8 ps (B).
+after its pin does. The clock tree path arcs at TT are 204.8 and 269.8 ps (A) and 202.8 and 273.5 ps (B), and at FF 174.0 and
+237.2 ps (A) and 169.7 and 236.4 ps (B).
 
 Your timer times every port path correctly with these arcs, whatever your tree does. The port budgets below,
 however, hold only when your tree brings the edge to the block's ``clk`` pin earlier than to your own registers
-on the port paths, by the block's mean arrival (299.3 ps at SS in revision A). Treat the ``clk`` pin as a sink
+on the port paths, by the block's mean arrival (300.6 ps at SS in revision A). Treat the ``clk`` pin as a sink
 with that insertion delay. OpenROAD's ``clock_tree_synthesis`` does this from the model's clock tree path arcs
 unless you give ``-no_insertion_delay``. If you balance the ``clk`` pin with your registers instead, every
 output loses about that much of its budget, and every input needs about its hold arc as extra delay, up to
-229.8 ps at SS in revision A (on a ``sch_*`` input).
+247.2 ps at SS in revision A (on a ``sch_*`` input).
 
 Port budgets
 ------------
@@ -306,8 +310,8 @@ Port budgets
 The block was closed to these external delays (``[[timing.port]]`` of ``signoff/penticton_ecc.limits.toml``
 and ``signoff/penticton_ecc_revb.limits.toml``, and ``flow/constraints/func.sdc``), and your paths must meet
 them. Each counts from the mean clock arrival at the block's registers. The resolved SDC of each corner names
-the register nearest that mean as the reference pin of every port delay (``u_pc0.data_4[97]`` at
-299.3 ps at SS in revision A).
+the register nearest that mean as the reference pin of every port delay (``u_pc1.u_retry_queue.held[40]`` at
+300.6 ps at SS in revision A).
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -368,21 +372,22 @@ capture, so you must not switch it while either clock runs.
 
 The timing model was written without a driving cell, so that your driver applies in its place. Hold at the
 inputs was repaired for a zero-slew edge. Timed flat in the views' own SDC at FF, every data and scan input
-meets hold by at least 7.12 ps in ``views_a_8`` and 6.39 ps in ``views_b_7``. Sign-off, with its
-``BUFx2_ASAP7_75t_R`` drivers, found every hold path met by at least 5.0 ps (``signoff_a_16``,
-``signoff_b_13``). The margin is thin, so time hold at the block's inputs with your real drivers.
+meets hold by at least 6.83 ps in ``views_a_9`` and 7.08 ps in ``views_b_8``. Sign-off, with its
+``BUFx2_ASAP7_75t_R`` drivers, found every hold path met by at least 5.2 ps (``signoff_a_17``) and
+5.0 ps (``signoff_b_14``). The margin is thin, so time hold at the block's inputs with your real drivers.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Liberty check (``tests/liberty_check.sh``, part of ``make checks``) times each final database flat at SS
 and FF with the views' SPEF and resolved SDC. It then times each corner's model alone under the same budgets,
-uncertainty and 5 fF load, and compares the worst slacks. On ``views_a_8`` and ``views_b_7`` the model reads
+uncertainty and 5 fF load, and compares the worst slacks. On ``views_a_9`` and ``views_b_8`` the model reads
 more slack than flat timing on every figure, and the check explains each difference, because the model
-without derates and unloaded agrees with flat timing without derates within 0.001 ps. ``make handoff-checks``
-gave the same figures on the hand-off folders, and its flat output slacks equal sign-off's within 0.003 ps.
+without derates and unloaded agrees with flat timing without derates within 0.001 ps. ``test_mode`` is a
+constant and has no arc to judge.
+``make handoff-checks`` repeats the check on the hand-off folders and compares the flat slacks with sign-off's.
 
-.. list-table:: Model slack minus flat slack (Liberty check on ``views_a_8`` and ``views_b_7``)
+.. list-table:: Model slack minus flat slack (Liberty check on ``views_a_9`` and ``views_b_8``)
    :header-rows: 1
 
    * - Figure
@@ -390,33 +395,33 @@ gave the same figures on the hand-off folders, and its flat output slacks equal 
      - FF, revisions A and B
      - What you do
    * - Input setup
-     - 17.9 and 18.2 ps
-     - 12.9 and 12.1 ps
+     - 24.5 and 16.0 ps
+     - 11.4 and 12.0 ps
      - Hold your paths to the budgets above, not to the model's slack
    * - Input hold
-     - 18.3 and 7.7 ps
-     - 6.3 and 7.0 ps
+     - 18.8 and 9.4 ps
+     - 7.9 and 6.3 ps
      - Time it flat, or add the difference to your hold requirement at the pin
    * - Output setup
-     - 16.7 and 20.5 ps
-     - 12.3 and 13.0 ps
+     - 15.7 and 15.1 ps
+     - 11.8 and 11.4 ps
      - Hold your paths to the budgets above, with only your own load on the pin
    * - Output hold
-     - 38.9 and 48.7 ps
-     - 21.2 and 27.2 ps
+     - 35.7 and 48.7 ps
+     - 19.0 and 27.6 ps
      - Time it flat, or take the difference off the model's slack
 
 The differences have these causes:
 
 - ``write_timing_model`` sets the derates aside while it writes the arcs, so the models carry no on-chip
-  variation. Input setup and hold therefore read optimistic by the amounts in the table, 7.7 to 18.3 ps at SS
-  and 6.3 to 12.9 ps at FF.
+  variation. Input setup and hold therefore read optimistic by the amounts in the table, 9.4 to 24.5 ps at SS
+  and 6.3 to 12.0 ps at FF.
 - The views were written with the constraints' 5 fF output load still set. Each clock-to-output arc already
   holds the delay into that load, and the load that your timer puts on the pin adds to it. On the worst paths
-  this makes an output 10.9 to 14.0 ps later at SS and 5.8 to 6.6 ps later at FF than the block drives it. The
+  this makes an output 11.9 to 14.1 ps later at SS and 6.2 to 6.6 ps later at FF than the block drives it. The
   clock-to-output figures at 5 fF in `Timing model and your tree`_ count the load twice in this way.
 - The clock-to-output arcs carry the late delay only, so output hold is timed from the late arrival. That adds
-  8.8 to 18.1 ps to the output hold slack.
+  6.7 to 17.2 ps to the output hold slack.
 - The models hold the block's insertion delay as clock tree path arcs, so you must time them with propagated
   clocks. With an ideal clock, OpenSTA takes the clock pin's arrival for that of the block's registers. When
   the check was written on an earlier build, a wrapper timed with ideal clocks was off by 130 to 346 ps.
@@ -470,7 +475,7 @@ The design has full scan in 16 chains, stitched after placement in bands from so
 starts and ends near the west pins. Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``reg_clk``
 registers. The three flip-flops of each reset synchronizer are on no chain.
 
-.. list-table:: Scan chains (probe on ``final_a_18`` and ``final_b_16``, the same in both revisions)
+.. list-table:: Scan chains (probe on ``final_a_19`` and ``final_b_17``, the same in both revisions)
    :header-rows: 1
 
    * - Chain
@@ -483,20 +488,20 @@ registers. The three flip-flops of each reset synchronizer are on no chain.
      - Not inverted
    * - 14
      - ``clk``
-     - 1,220
+     - 1,224
      - Not inverted
    * - 15
      - ``reg_clk``
      - 55
      - Inverted
 
-All 18,439 scan flip-flops are on the chains. To shift, you set ``scan_en`` and ``test_mode`` to 1 and run both
+All 18,443 scan flip-flops are on the chains. To shift, you set ``scan_en`` and ``test_mode`` to 1 and run both
 clocks at 100 MHz (10 ns). ``scan_en`` also enables every clock gate, and ``test_mode`` bypasses the reset
 synchronizers, so each reset follows its pin and your tester drives it in step with the clocks. In functional
 mode you tie ``scan_en`` and ``test_mode`` to 0. A full load takes 1,226 shift cycles, 12.26 us.
 
 ``tests/scan_shift.sh`` shifted a pattern through every chain of revision A's final database in the checks of
-``signoff_a_16`` and found every chain's length and polarity as above. That simulation was not run on revision
+``signoff_a_17`` and found every chain's length and polarity as above. That simulation was not run on revision
 B, whose chains the probe traced through the netlist only. The stitching script (``flow/scripts/scan_stitch.tcl``)
 printed the same lengths for both revisions in ``build/<level>/logs/3_place.log``.
 
@@ -506,7 +511,7 @@ Routing over the block
 The block holds shapes up to M7 and none above. Its signal wires, supply straps and supply pins reach M7, and
 its cells and macros reach M4. The abstract blocks M1 to M7 over the whole outline.
 
-.. list-table:: Layers (probe on ``final_a_18`` and ``final_b_16`` and their abstracts)
+.. list-table:: Layers (probe on ``final_a_19`` and ``final_b_17`` and their abstracts)
    :header-rows: 1
 
    * - Figure
@@ -516,8 +521,8 @@ its cells and macros reach M4. The abstract blocks M1 to M7 over the whole outli
      - M7
      - M7
    * - Signal nets with wires on M7
-     - 381
-     - 752
+     - 424
+     - 601
    * - Routing layers free of the block's shapes
      - M8, M9, Pad
      - M8, M9, Pad
@@ -613,9 +618,8 @@ manifest reads ``signoff_verdict PASS`` and ``tree clean``.
 ``make handoff-checks`` runs the LEF and Liberty checks on each hand-off folder against its own ``LEVEL.odb``.
 They hold the abstract's size, pins and obstructions to the database, and each timing model's ports, arcs and
 slacks to flat timing (`Timing models against flat timing`_), and they compare the flat slacks with sign-off's
-report. The release hand-off passed every step of ``make handoff`` and ``make handoff-checks`` on both
-revisions. Its manifests name commit 912afc6 with a clean tree, and revision B's renamed GDS equals the
-signed-off one on all 38 layers, every label included.
+report. The hand-off folders are made by ``make handoff`` from the signed-off build, so it makes none from a
+build whose sign-off report reads FAIL.
 
 Figures
 -------
@@ -636,8 +640,8 @@ own, because with several corners loaded the fast corner takes slow delays.
    done
 
 The probe stops with an error on a missing file, an unparsed section or a chain that it cannot trace. It was run
-on ``final_a_18`` and ``final_b_16`` with ``views_a_8`` and ``views_b_7``. The power and drop figures come from
-sign-off (``signoff_a_16``, ``signoff_b_13``) and are not printed by the probe. The flat and model slacks,
+on ``final_a_19`` and ``final_b_17`` with ``views_a_9`` and ``views_b_8``. The power and drop figures come from
+sign-off (``signoff_a_17``, ``signoff_b_14``) and are not printed by the probe. The flat and model slacks,
 the input hold at FF in `Port budgets`_ included, come from the Liberty check of ``make checks`` on the same
 views. Every figure was read from ``build/<level>/`` and its views, where both revisions carry the name
 ``penticton_ecc``. The hand-off files are made from these files, with only the design's name changed in

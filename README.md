@@ -9,53 +9,78 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ![Revision A routed](doc/images/routed_a.png)
 
-Revision A routed (`final_a_18`), without the grid and the fillers, as `make images` reduces it. Revision B's
+Revision A routed (`final_a_19`, the build of `runs/signoff_14.rst`), without the grid and the fillers, as `make images` reduces it. Revision B's
 picture is `doc/images/routed_b.png`. The chip team's guide is `doc/integration.rst`.
 
-## Release 1.0
+## Current build
 
-Release 1.0 is commit 912afc6 on one clean build: `make signoff SIGNOFF_RECORD=--record` from a fresh clone
-at 10b45c7 with an empty build folder (`signoff_a_16`, `signoff_b_13`, `runs/signoff_13.rst`). Both levels
-read SIGNOFF PASS in that build, the outline goals included, and `signoff run --release` passed on both
-(`release_a_1`, `release_b_1`, 29 checks each, lock and record included). `make checks`, `make handoff` and
-`make handoff-checks` passed on the same build at 912afc6 (`handoff_2`, `runs/release_1.rst`). The commits
-from 10b45c7 to 912afc6 added the hand-off, its checks, records and documents, and changed no stage script,
-constraint, RTL, bench or sign-off configuration. `signoff/pending` holds no row.
+A register write met by a core reset before its acknowledge was lost in release 1.0, and the shift mode never
+timed `scan_en`. Both are fixed at f501735 (`runs/register_port_1.rst`), an RTL change after the freeze, so
+both revisions were laid out again by `make signoff SIGNOFF_RECORD=--record` in a fresh clone with an empty
+build folder (`runs/signoff_14.rst`). Its stages up to the route ran at f501735, and the ECO stage onwards and
+sign-off at e6f83cd, with the ECO stage's fix of hold buffers on clock gate enables. **That build is not signed
+off.** `signoff_a_17` and
+`signoff_b_14` read SIGNOFF FAIL, and `make checks` failed, on these misses (each in `signoff/pending`):
+
+- Electrical `port_buffers` on both revisions: the ECO stage removed the hold buffer behind
+  `fab_rd_ready_pc0` (A) and `fab_rd_ready_pc1` (B) that served as the port's buffer.
+- DRC on revision B: two M7.W.3 markers where the double-width M7 clock trunk jogs 5.3 um on M7 to the tap.
+- Revision B's clock insertion, 350.4 ps at SS against 350 ps (`tests/tree_check.tcl`).
+- The Liberty check expected a budget on `test_mode`, which f501735 removed. The check at 568e482 treats it as
+  a constant and passes on both revisions' views of this build.
+
+Commit 568e482 changes the ECO stage for the first two: a hold buffer that is a port's only buffer stays, as
+its SLVT twin, and the north trunk run keeps the default width when it must jog. These changes have not run to
+sign-off yet. No hand-off was made from this build.
+
+The floorplan sizes the die from the netlist's cell area, so both dies are 0.432 um narrower than release
+1.0's and the north and south pins lie up to 0.384 um further west (`doc/integration.rst`).
+
+Release 1.0 (912afc6, `runs/release_1.rst`, `runs/signoff_13.rst`) was signed off on both levels. Its layout
+carries the register port fault, so it is superseded.
 
 ## Targets
 
-Every figure below comes from the clean build of `runs/signoff_13.rst` and its own checks, recorded in
+Every figure below comes from the build of `runs/signoff_14.rst` and its own checks, recorded in
 `runs/runs.csv`. Timing in the flow is at the slow corner for setup and at the slow and fast corners for hold;
 sign-off times every mode and corner.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +16.9 ps, hold +5.0 ps (FF; +7.7 ps at TT, +10.5 ps at SS) | met: setup +15.1 ps, hold +5.0 ps (TT; +5.1 ps at FF, +7.9 ps at SS) | `signoff_a_16`; `signoff_b_13` |
-| Die area at most 39,100 um2 (A) and 37,150 um2 (B), goal `die_area_um2` | 39,045 um2, 273.9 x 142.6 um | 37,075 um2, 260.1 x 142.6 um | `signoff_a_16`; `signoff_b_13` |
-| Clock insertion delay at most 350 ps at SS | 285.5 to 338.4 ps | 278.8 to 338.4 ps | `tests/tree_check.tcl` on `final_a_18`, `final_b_16` |
-| Clock skew at most 80 ps | 52.9 ps | 59.6 ps | as above |
-| Port registers within 45 ps of the mean arrival | 22.8 ps | 28.4 ps | as above; sign-off `clocks` passes |
-| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.8% final | 46.8%, 47.6%, 53.9% | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` |
-| SLVT at most 25% of cells | 2.5% of 112,852 cells | 2.7% of 112,043 cells | `tests/tree_check.tcl` |
-| Cells: at most 100,000 (the specification's ceiling), 150,000 allowed in the netlist | 87,058 after synthesis (sign-off's count), the planned size; 108,939 placed | same netlist; 108,630 | `signoff_a_16`; `signoff_b_13` |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +15.9 ps, hold +5.2 ps (FF; +8.3 ps at TT, +9.4 ps at SS) | met: setup +14.5 ps, hold +5.0 ps (FF and SS; +5.1 ps at TT) | `signoff_a_17`; `signoff_b_14` |
+| Scan shift at 10 ns, `scan_en` timed | hold at least +5.2 ps, setup +41.6 ps (SS) | hold at least +5.0 ps, setup +63.6 ps (SS) | `signoff_a_17`; `signoff_b_14` |
+| Die area at most 39,100 um2 (A) and 37,150 um2 (B), goal `die_area_um2` | 38,983.9 um2, 273.5 x 142.6 um | 37,013.1 um2, 259.6 x 142.6 um | `signoff_a_17`; `signoff_b_14` |
+| Clock insertion delay at most 350 ps at SS | 278.1 to 345.7 ps | **missed: 282.3 to 350.4 ps** | `tests/tree_check.tcl` on `final_a_19`, `final_b_17` |
+| Clock skew at most 80 ps | 67.7 ps | 68.1 ps | as above |
+| Port registers within 45 ps of the mean arrival | 31.9 ps | 35.7 ps | as above; sign-off `clocks` passes |
+| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.6% final | 46.8%, 47.5%, 54.1% | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` |
+| SLVT at most 25% of cells | 2.4% of 111,656 cells | 2.5% of 112,099 cells | `tests/tree_check.tcl` |
+| Cells: at most 100,000 (the specification's ceiling), 150,000 allowed in the netlist | 86,663 after synthesis (sign-off's count); 107,743 placed | same netlist; 108,686 | `signoff_a_17`; `signoff_b_14` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
-| Routing on M1 to M7 with no violation | 0 router markers; sign-off `routing` passes | same | `slew_a_12`, `signoff_a_16`; `slew_b_12`, `signoff_b_13` |
-| Slew within Liberty's 320 ps | worst 283.6 ps (SS) | worst 296.1 ps (SS) | `signoff_a_16`; `signoff_b_13` |
-| Clock slew at most 60 ps | 30.5 ps | 28.1 ps | `signoff_a_16`; `signoff_b_13` |
-| Static IR drop within 3% per rail at TT | VSS 2.62% (18.3 mV), VDD 2.25% | VSS 2.71% (18.9 mV), VDD 2.60% | `signoff_a_16`; `signoff_b_13` |
-| DRC and LVS | sign-off `drc` and `lvs` pass | same | `signoff_a_16`; `signoff_b_13` |
-| Power at TT | 173.3 mW | 174.1 mW | `signoff_a_16`; `signoff_b_13` |
-| North, south and west pins and `clk` unchanged in revision B | 1,054 north, 1,157 south and 89 west pins and `clk` identical | 79 east pins respaced | `tests/pin_compare.tcl` on `final_a_18`, `final_b_16` |
+| Routing on M1 to M7 with no violation | 0 router markers; sign-off `routing` passes | same | `slew_a_13`, `signoff_a_17`; `slew_b_13`, `signoff_b_14` |
+| Slew within Liberty's 320 ps | worst 277.6 ps (SS) | worst 286.1 ps (SS) | `signoff_a_17`; `signoff_b_14` |
+| A buffer at every switching port | **missed: `fab_rd_ready_pc0`** | **missed: `fab_rd_ready_pc1`** | `signoff_a_17`; `signoff_b_14` |
+| Clock slew at most 60 ps | 39.6 ps | 38.2 ps | `signoff_a_17`; `signoff_b_14` |
+| Static IR drop within 3% per rail at TT | worst rail 2.62% (18.4 mV) | worst rail 2.74% (19.2 mV) | `signoff_a_17`; `signoff_b_14` |
+| DRC and LVS | sign-off `drc` and `lvs` pass | **`drc` missed: 2 M7.W.3 markers**; `lvs` passes | `signoff_a_17`; `signoff_b_14` |
+| Power at TT | 173.5 mW | 173.7 mW | `signoff_a_17`; `signoff_b_14` |
+| North, south and west pins and `clk` unchanged in revision B | identical (`tests/pin_compare.tcl` passes) | east pins respaced | `tests/pin_compare.tcl` on `final_a_19`, `final_b_17` |
 
 ## Closed
 
 - RTL at full size with the 16 macros, the reference model, the self-checking testbench and the Murphi
   models of the retry protocol. Sign-off's `design`, `bench`, `coverage` and `mutants` pass (lines 100%,
   branches 97.7%, mutants 100% and 95% in control logic).
-- Both revisions from the netlist to GDS, views and hand-off in one clean build, signed off at both levels
-  and released (see Release 1.0). The stages report, and the ECO stage decides, from the worst paths
-  (`runs/probes_5.rst`).
+- The register port keeps every write that a core reset meets before its acknowledge, and `reg_rdata` never
+  samples a changing word. The bench's `core_reset` run sweeps the reset through writes and reads and failed
+  63 of 161 writes on the RTL before the fix (`runs/register_port_1.rst`). The shift mode times `scan_en` at
+  10 ns, and sign-off's shift-mode hold and setup pass on both revisions.
+- The documents' corrections of the drain time (255 cycles), the tag link's ready, the read latency at the
+  PHY's peak rate (86 cycles) and the register port's rules, in the interface guide, the specification and
+  the integration notes.
+- Release 1.0, signed off at both levels on the RTL before the register port fix (see Current build). The
+  stages report, and the ECO stage decides, from the worst paths (`runs/probes_5.rst`).
 - The own checks, each seen to fail on a bad input: four-state reset, pin comparison, scan shift through every
   chain, floorplan and tree checks, the counter span check (`runs/checks_2.rst` to `runs/checks_5.rst`), and
   the LEF and Liberty checks of the hand-off (`runs/checks_6.rst`). The hand-off's renames and GDS
@@ -67,36 +92,43 @@ The build history up to the clean build is in `runs/history.rst`.
 
 ## Open
 
-- Hold and slew margins are thin: hold +5.0 ps on both revisions, at TT on revision B, where the flow does not
-  repair hold (it repairs at SS and FF), and worst data slew 296.1 ps on revision B against 320 ps.
+- The current build is not signed off (see Current build and `signoff/pending`). The ECO stage of 568e482
+  has not run to sign-off, and revision B's clock insertion (350.4 ps) has no fix yet: its latest sinks are
+  pc1's return buffer registers, 267 registers behind one clock gate spread over 100 um. A trial that moved
+  distant clock gates to their registers before the tree left the latest sink where it was
+  (`runs/signoff_14.rst`).
+- Hold and slew margins are thin: hold +5.0 ps on revision B at FF, SS and TT, where the flow does not
+  repair hold at TT (it repairs at SS and FF), and worst data slew 286.1 ps on revision B against 320 ps.
 - The detailed router does not repeat exactly: from the same placement and tree, revision A's route read
-  -26.1 ps here against -22.2 ps in `runs/signoff_9.rst`. The ECO, slew and final stages closed both builds.
+  -26.1 ps in `runs/signoff_13.rst` against -22.2 ps in `runs/signoff_9.rst`.
 - The timing models are written by `write_timing_model` without the on-chip variation derates, and with the
   constraints' 5 fF output load still set, so their input arcs read up to 18.3 ps optimistic at SS and their
   output arcs count the load twice; output hold comes from the late delay only. The Liberty check accounts
   for each difference against flat timing to within 0.001 ps (`runs/checks_6.rst`, `runs/release_1.rst`).
-  The views stage is left as it is until the next clean build.
+  The views stage is left as it is.
 - The wide-net split and the clock sinks' leaf buffer acted on real inputs in this build, but not on a probe's.
   A hold miss of more than about 50 ps at FF would outlast the slew stage's four buffer rounds.
 - The slew and final stages' undriven hold constraints read up to 1.8 ps worse than the views
   (`runs/probes_3.rst`).
 - `make signoff` records each script's checksum when it starts, so a script committed during a run makes a
   later `make` run that stage again.
-- One mutant survives sign-off's draw (bit 28 of a saturating event counter stuck at 0), which no bench run
-  reaches. The own counter span check catches it (`runs/checks_5.rst`).
+- One mutant survives sign-off's draw (95, bit 28 of a saturating event counter stuck at 0), which no bench
+  run reaches. The own counter span check catches it (`runs/checks_5.rst`).
+- The replay window of an acknowledged write after a core reset (less than two `clk` cycles) is checked by the
+  bench on three writes only, and that `reg_rdata` never samples a changing word rests on reading the RTL.
 - No bench run tests the scheduler's rule on writes to an address with a read outstanding, because the block
   sees no addresses. The protocol model covers it (`make model`).
 - Revision B's hand-off database keeps the block name `penticton_ecc`, since it is the signed-off file byte
   for byte; its other views carry `penticton_ecc_revb`. The scan shift simulation runs on revision A only.
 - The hold buffers are 15% of the placed cells: 45% and 43% of them on the scan chains, between registers
   under different clock gates, 26% and 33% behind the input ports and a fifth at the SRAM pins
-  (`runs/hold_buffers_2.rst`). Their recovery needs other scan stitching and is left until after release 1.0.
+  (`runs/hold_buffers_2.rst`, release 1.0). Their recovery needs other scan stitching.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4a33c58, the last change being one `fab_wr_ready` register in each
-pseudo-channel. After it, an RTL change needs a reason from a report, a review or a failing test, written in
-its commit message and in `runs/`.
+The RTL is frozen at commit 4a33c58. After it, an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message and in `runs/`. The one change since is the register port's
+handling of a core reset (f501735, `runs/register_port_1.rst`).
 
 ## Tools
 
