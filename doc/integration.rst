@@ -11,9 +11,11 @@ The figures in these notes come from a clean build of both revisions from an emp
 the run record "Both revisions laid out again for the register port repair". It replaces the release build,
 because the register port changed: a register write could be lost across a core reset, and the RTL is fixed.
 Its final databases are the runs ``final_a_19`` and ``final_b_17``, their views ``views_a_9`` and
-``views_b_8``, and their sign-off runs ``signoff_a_17`` and ``signoff_b_14``. Both sign-off runs read FAIL.
-In each, one port meets logic with no buffer between (``fab_rd_ready_pc0`` in A, ``fab_rd_ready_pc1`` in B),
-and revision B also has two markers of the DRC rule M7.W.3. Every figure that can be read
+``views_b_8``, and their sign-off runs ``signoff_a_17`` and ``signoff_b_14``, which read FAIL: one port met
+logic with no buffer between (``fab_rd_ready_pc0`` in A, ``fab_rd_ready_pc1`` in B), and revision B had two
+markers of the DRC rule M7.W.3. A later pass of the same build from its ECO stage on (``final_a_20``,
+``final_b_18``) reads SIGNOFF PASS on both levels (``signoff_a_18``, ``signoff_b_15``). Its main figures are
+in the README, and the figures of these notes have not been renewed from it. Every figure that can be read
 from a final database or its views is printed by the probe ``flow/probes/integration_figures.tcl`` or by the
 Liberty check (see `Figures`_), and each table names the run it was read from.
 

@@ -4,7 +4,7 @@ Both revisions laid out again for the register port repair
 The register port repair and the scan enable's constraints (commit f501735, ``runs/register_port_1.rst``)
 change the netlist and the shift mode, so both revisions were laid out again by ``make signoff
 SIGNOFF_RECORD=--record`` in a fresh clone with an empty build folder, at the thread counts that the Makefile
-pins. It is not signed off: both levels read SIGNOFF FAIL and ``make checks`` failed.
+pins. Its third pass reads SIGNOFF PASS on both levels; revision B's clock insertion misses the tree check by 1.6 ps.
 
 First pass and the ECO stage's fix
 ----------------------------------
@@ -162,3 +162,53 @@ and ``clock_trunk_1_net`` gets the default width on M7 where the corner buffer a
 column. Neither change has run to sign-off. The remaining checks passed: four-state reset, pin comparison,
 scan shift on revision A's final database (16 chains) and its fault check, the floorplan checks, the tree
 check of revision A (278.1 to 345.7 ps, skew 67.7 ps) and the LEF checks. No hand-off was made.
+
+Third pass
+----------
+
+At 568e482 the ECO stage and everything after it ran again from the route databases, 19:49 to 22:00. Both
+port buffers stayed (``hold21663 stays behind its port as BUFx3_ASAP7_75t_SL``, ``hold22682 ... as
+BUFx4f_ASAP7_75t_SL``), and revision B's north trunk run got the default width.
+
+.. code-block:: text
+
+   SIGNOFF PASS penticton_ecc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS penticton_ecc_revb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL     clk_insertion: 351.6 ps at most, at u_pc1.u_return_buffer.skid_read_pointer[0]$_SDFFE_PP0P_/CLK,
+            over 18417 sinks (at most 350 ps)                                   (tree check, revision B)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_a_18``
+     - ``signoff_b_15``
+   * - ECO (``eco_a_17``, ``eco_b_18``)
+     - setup -4.8 ps; ``clk`` 278.7 to 345.4 ps
+     - setup -13.9 ps; 282.0 to 349.1 ps
+   * - Slew stage (``slew_a_14``, ``slew_b_14``)
+     - setup -16.5 ps; 278.1 to 345.4 ps
+     - setup -24.6 ps; 282.0 to 351.6 ps
+   * - Final stage (``final_a_20``, ``final_b_18``)
+     - setup +17.0 ps, hold +0.2 ps (SS)
+     - setup +15.1 ps, hold +5.2 ps (SS)
+   * - Sign-off setup at SS, TT, FF
+     - +17.0, +145.8, +202.1 ps
+     - +15.1, +139.8, +199.2 ps
+   * - Sign-off hold at SS, TT, FF
+     - +9.2, +8.3, +5.0 ps
+     - +5.2, +4.6, +5.0 ps
+   * - Shift mode: setup at SS, worst hold
+     - +43.0 ps, +5.0 ps
+     - +64.3 ps, +4.6 ps
+   * - Worst data slew; clock slew
+     - 297.7 ps (FF); 39.0 ps
+     - 315.3 ps (FF); 38.2 ps
+   * - Cells placed; power at TT; IR drop
+     - 107,725; 173.5 mW; 2.62%
+     - 108,653; 173.7 mW; 2.74%
+
+``make checks`` passed apart from revision B's tree check: four-state reset, pin comparison, scan shift on
+revision A (16 chains) and its fault check, floorplan and tree checks of A, and the LEF and Liberty checks of
+both. The slew stage's hold buffers took revision B's latest sink from 349.1 to 351.6 ps. No hand-off was
+made, since ``make signoff`` stops at the failed check.

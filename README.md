@@ -9,7 +9,7 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ![Revision A routed](doc/images/routed_a.png)
 
-Revision A routed (`final_a_19`, the build of `runs/signoff_14.rst`), without the grid and the fillers, as `make images` reduces it. Revision B's
+Revision A routed (`final_a_20`, the build of `runs/signoff_14.rst`), without the grid and the fillers, as `make images` reduces it. Revision B's
 picture is `doc/images/routed_b.png`. The chip team's guide is `doc/integration.rst`.
 
 ## Current build
@@ -18,20 +18,14 @@ A register write met by a core reset before its acknowledge was lost in release 
 timed `scan_en`. Both are fixed at f501735 (`runs/register_port_1.rst`), an RTL change after the freeze, so
 both revisions were laid out again by `make signoff SIGNOFF_RECORD=--record` in a fresh clone with an empty
 build folder (`runs/signoff_14.rst`). Its stages up to the route ran at f501735, and the ECO stage onwards and
-sign-off at e6f83cd, with the ECO stage's fix of hold buffers on clock gate enables. **That build is not signed
-off.** `signoff_a_17` and
-`signoff_b_14` read SIGNOFF FAIL, and `make checks` failed, on these misses (each in `signoff/pending`):
+sign-off at 568e482, after an ECO pass at e6f83cd whose sign-off failed (`signoff_a_17`, `signoff_b_14`).
+Both levels read **SIGNOFF PASS** in the final pass (`signoff_a_18`, `signoff_b_15`, 28 checks each). One own
+check misses, so the design is not yet signed off in full (the project counts it signed off when sign-off and every own check pass):
 
-- Electrical `port_buffers` on both revisions: the ECO stage removed the hold buffer behind
-  `fab_rd_ready_pc0` (A) and `fab_rd_ready_pc1` (B) that served as the port's buffer.
-- DRC on revision B: two M7.W.3 markers where the double-width M7 clock trunk jogs 5.3 um on M7 to the tap.
-- Revision B's clock insertion, 350.4 ps at SS against 350 ps (`tests/tree_check.tcl`).
-- The Liberty check expected a budget on `test_mode`, which f501735 removed. The check at 568e482 treats it as
-  a constant and passes on both revisions' views of this build.
+- Revision B's clock insertion is 351.6 ps at SS against 350 ps (`tests/tree_check.tcl`, `signoff/pending`).
 
-Commit 568e482 changes the ECO stage for the first two: a hold buffer that is a port's only buffer stays, as
-its SLVT twin, and the north trunk run keeps the default width when it must jog. These changes have not run to
-sign-off yet. No hand-off was made from this build.
+`make checks` passed apart from that item. No hand-off was made from this build, since `make signoff` stops
+at the failed check.
 
 The floorplan sizes the die from the netlist's cell area, so both dies are 0.432 um narrower than release
 1.0's and the north and south pins lie up to 0.384 um further west (`doc/integration.rst`).
@@ -41,31 +35,30 @@ carries the register port fault, so it is superseded.
 
 ## Targets
 
-Every figure below comes from the build of `runs/signoff_14.rst` and its own checks, recorded in
+Every figure below comes from the final pass of the build of `runs/signoff_14.rst` and its own checks, recorded in
 `runs/runs.csv`. Timing in the flow is at the slow corner for setup and at the slow and fast corners for hold;
 sign-off times every mode and corner.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +15.9 ps, hold +5.2 ps (FF; +8.3 ps at TT, +9.4 ps at SS) | met: setup +14.5 ps, hold +5.0 ps (FF and SS; +5.1 ps at TT) | `signoff_a_17`; `signoff_b_14` |
-| Scan shift at 10 ns, `scan_en` timed | hold at least +5.2 ps, setup +41.6 ps (SS) | hold at least +5.0 ps, setup +63.6 ps (SS) | `signoff_a_17`; `signoff_b_14` |
-| Die area at most 39,100 um2 (A) and 37,150 um2 (B), goal `die_area_um2` | 38,983.9 um2, 273.5 x 142.6 um | 37,013.1 um2, 259.6 x 142.6 um | `signoff_a_17`; `signoff_b_14` |
-| Clock insertion delay at most 350 ps at SS | 278.1 to 345.7 ps | **missed: 282.3 to 350.4 ps** | `tests/tree_check.tcl` on `final_a_19`, `final_b_17` |
-| Clock skew at most 80 ps | 67.7 ps | 68.1 ps | as above |
-| Port registers within 45 ps of the mean arrival | 31.9 ps | 35.7 ps | as above; sign-off `clocks` passes |
-| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.6% final | 46.8%, 47.5%, 54.1% | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` |
-| SLVT at most 25% of cells | 2.4% of 111,656 cells | 2.5% of 112,099 cells | `tests/tree_check.tcl` |
-| Cells: at most 100,000 (the specification's ceiling), 150,000 allowed in the netlist | 86,663 after synthesis (sign-off's count); 107,743 placed | same netlist; 108,686 | `signoff_a_17`; `signoff_b_14` |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +17.0 ps, hold +5.0 ps (FF; +8.3 ps at TT, +9.2 ps at SS) | met: setup +15.1 ps, hold +4.6 ps (TT; +5.0 ps at FF, +5.2 ps at SS) | `signoff_a_18`; `signoff_b_15` |
+| Scan shift at 10 ns, `scan_en` timed | hold at least +5.0 ps, setup +43.0 ps (SS) | hold at least +4.6 ps, setup +64.3 ps (SS) | `signoff_a_18`; `signoff_b_15` |
+| Die area at most 39,100 um2 (A) and 37,150 um2 (B), goal `die_area_um2` | 38,983.9 um2, 273.5 x 142.6 um | 37,013.1 um2, 259.6 x 142.6 um | `signoff_a_18`; `signoff_b_15` |
+| Clock insertion delay at most 350 ps at SS | 278.1 to 345.4 ps | **missed: 282.0 to 351.6 ps** | `tests/tree_check.tcl` on `final_a_20`, `final_b_18` |
+| Clock skew at most 80 ps | 67.3 ps | 69.6 ps | as above |
+| Port registers within 45 ps of the mean arrival | 31.9 ps | 36.5 ps | as above; sign-off `clocks` passes |
+| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.5% final | 46.8%, 47.5%, 54.0% | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` |
+| SLVT at most 25% of cells | 2.5% of 111,638 cells | 2.5% of 112,066 cells | `tests/tree_check.tcl` |
+| Cells: at most 100,000 (the specification's ceiling), 150,000 allowed in the netlist | 86,663 after synthesis (sign-off's count); 107,725 placed | same netlist; 108,653 | `signoff_a_18`; `signoff_b_15` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
-| Routing on M1 to M7 with no violation | 0 router markers; sign-off `routing` passes | same | `slew_a_13`, `signoff_a_17`; `slew_b_13`, `signoff_b_14` |
-| Slew within Liberty's 320 ps | worst 277.6 ps (SS) | worst 286.1 ps (SS) | `signoff_a_17`; `signoff_b_14` |
-| A buffer at every switching port | **missed: `fab_rd_ready_pc0`** | **missed: `fab_rd_ready_pc1`** | `signoff_a_17`; `signoff_b_14` |
-| Clock slew at most 60 ps | 39.6 ps | 38.2 ps | `signoff_a_17`; `signoff_b_14` |
-| Static IR drop within 3% per rail at TT | worst rail 2.62% (18.4 mV) | worst rail 2.74% (19.2 mV) | `signoff_a_17`; `signoff_b_14` |
-| DRC and LVS | sign-off `drc` and `lvs` pass | **`drc` missed: 2 M7.W.3 markers**; `lvs` passes | `signoff_a_17`; `signoff_b_14` |
-| Power at TT | 173.5 mW | 173.7 mW | `signoff_a_17`; `signoff_b_14` |
-| North, south and west pins and `clk` unchanged in revision B | identical (`tests/pin_compare.tcl` passes) | east pins respaced | `tests/pin_compare.tcl` on `final_a_19`, `final_b_17` |
+| Routing on M1 to M7 with no violation | sign-off `routing` passes | same | `signoff_a_18`; `signoff_b_15` |
+| Slew within Liberty's 320 ps | worst 297.7 ps (FF) | worst 315.3 ps (FF) | `signoff_a_18`; `signoff_b_15` |
+| Clock slew at most 60 ps | 39.0 ps | 38.2 ps | `signoff_a_18`; `signoff_b_15` |
+| Static IR drop within 3% per rail at TT | worst rail 2.62% (18.4 mV) | worst rail 2.74% (19.2 mV) | `signoff_a_18`; `signoff_b_15` |
+| DRC and LVS | sign-off `drc` and `lvs` pass | same | `signoff_a_18`; `signoff_b_15` |
+| Power at TT | 173.5 mW | 173.7 mW | `signoff_a_18`; `signoff_b_15` |
+| North, south and west pins and `clk` unchanged in revision B | identical (`tests/pin_compare.tcl` passes) | east pins respaced | `tests/pin_compare.tcl` on `final_a_20`, `final_b_18` |
 
 ## Closed
 
@@ -92,13 +85,11 @@ The build history up to the clean build is in `runs/history.rst`.
 
 ## Open
 
-- The current build is not signed off (see Current build and `signoff/pending`). The ECO stage of 568e482
-  has not run to sign-off, and revision B's clock insertion (350.4 ps) has no fix yet: its latest sinks are
-  pc1's return buffer registers, 267 registers behind one clock gate spread over 100 um. A trial that moved
-  distant clock gates to their registers before the tree left the latest sink where it was
-  (`runs/signoff_14.rst`).
-- Hold and slew margins are thin: hold +5.0 ps on revision B at FF, SS and TT, where the flow does not
-  repair hold at TT (it repairs at SS and FF), and worst data slew 286.1 ps on revision B against 320 ps.
+- Revision B's clock insertion (351.6 ps against 350 ps) has no fix yet: its latest sinks are pc1's return
+  buffer registers, 267 registers behind one clock gate spread over 100 um. A trial that moved distant clock
+  gates to their registers before the tree left the latest sink where it was (`runs/signoff_14.rst`).
+- Hold and slew margins are thin: hold +4.6 ps on revision B at TT, where the flow does not repair hold (it
+  repairs at SS and FF), and worst data slew 315.3 ps on revision B at FF against 320 ps.
 - The detailed router does not repeat exactly: from the same placement and tree, revision A's route read
   -26.1 ps in `runs/signoff_13.rst` against -22.2 ps in `runs/signoff_9.rst`.
 - The timing models are written by `write_timing_model` without the on-chip variation derates, and with the
