@@ -4,11 +4,7 @@ source flow/scripts/setup.tcl
 read_db $results/5_3_slew.odb
 set block [ord::get_db_block]
 
-# Swap the clock gates whose enable misses setup to SLVT
-# The ECO swaps such gates before it routes every net again, and the new routes moved some enables by up to
-# 25 ps: revision A's ECO ended at -14.1 ps on the enables of three skid gates of pc1 (runs/eco_2.rst). The
-# SLVT gate of the same strength has the same outline and pins, so the swap needs no routing. The gates are
-# judged on the ECO's extracted wires with a margin of 10 ps.
+# Read the corners, the slew stage's extracted wires and the constraints of the built tree
 source flow/scripts/timing.tcl
 read_corners
 # The wires before the constraints, so that the port budgets' reference is picked on them, as in the ECO
@@ -18,6 +14,70 @@ foreach corner {slow fast} {
 # Hold at the data inputs is timed from a zero-slew edge, as in the views (flow/scripts/undriven_hold.tcl)
 source flow/scripts/undriven_hold.tcl
 read_built_constraints_undriven_hold
+
+# Swap the clock cells of the latest sinks to SLVT
+# The tree's latency balancing put chains of RVT and LVT delay buffers (clock_delay_*) ahead of registers beside
+# the gated branches, and the hold buffers of the slew stage loaded them further: revision B's latest sinks,
+# pc1's two return skid pointers and the core reset synchronizer, arrived at 351.6 ps at SS behind three
+# BUFx4 LVT delay buffers, against the plan's 350 ps (final_b_18, runs/signoff_14.rst). Every clock buffer and
+# clock gate that is not SLVT on the path of a clk register arriving after 340 ps at the slow corner gets its
+# SLVT twin, which has the same outline and pins, so no net is routed again. The swap runs before the setup
+# and hold rounds below, which then time the paths of those registers on the faster clock.
+proc clock_cells_of {iterm} {
+  set cells {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      break
+    }
+    set inst [[$net getFirstOutput] getInst]
+    lappend cells $inst
+    set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return $cells
+}
+proc clock_arrivals {} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set times [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $times
+}
+set clock_limit 340.0
+set times [clock_arrivals]
+set late_sinks 0
+set clock_swaps {}
+dict for {pin_name time} $times {
+  if {$time <= $clock_limit} {
+    continue
+  }
+  incr late_sinks
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+  foreach cell [clock_cells_of [$inst findITerm CLK]] {
+    if {[regexp {^((BUF|ICG)[^_]*)_ASAP7_75t_(R|L)$} [[$cell getMaster] getName] -> base]} {
+      dict set clock_swaps $cell [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    }
+  }
+}
+dict for {cell twin} $clock_swaps {
+  if {$twin eq "NULL"} {
+    error "clock swap: [$cell getName] ([[$cell getMaster] getName]) has no SLVT twin"
+  }
+  puts "  [$cell getName]: [[$cell getMaster] getName] to [$twin getName]"
+  $cell swapMaster $twin
+}
+set late_time [tcl::mathfunc::max {*}[dict values [clock_arrivals]]]
+puts [format "Swapped %d clock cells of %d clk registers after %.0f ps to SLVT; latest register now at %.1f ps" \
+  [dict size $clock_swaps] $late_sinks $clock_limit $late_time]
+
+# Swap the clock gates whose enable misses setup to SLVT
+# The ECO swaps such gates before it routes every net again, and the new routes moved some enables by up to
+# 25 ps: revision A's ECO ended at -14.1 ps on the enables of three skid gates of pc1 (runs/eco_2.rst). The
+# SLVT gate of the same strength has the same outline and pins, so the swap needs no routing. The gates are
+# judged on the ECO's extracted wires with a margin of 10 ps.
 set swapped_gates 0
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 10] {
