@@ -71,6 +71,28 @@ known in 189 samples.
 A bench at the ports cannot see a word of ``reg_rdata`` that changes at its sampling edge. That the word stays
 still while ``done_flag`` is up rests on reading the RTL.
 
+Replay window
+-------------
+
+The sweep above put rst_n after ``reg_ack`` in only three writes that were carried out again. A second sweep in
+``test_reset_access`` now waits for ``reg_ack`` of each write and lowers ``rst_n`` 0 to 3 ``clk`` cycles after
+it, in 91 steps of 30 ps, alternating ``CTRL`` and pc0's ``MARK``, with ``reg_clk`` turning as above. The same
+check applies: a write may land again only if ``rst_n`` fell less than two ``clk`` cycles after ``reg_ack``.
+
+.. code-block:: text
+
+   RTL of f501735 (run core_reset, under 1 s more):
+   reset_access: 91 writes, 15 carried out again after the reset (rst_n at most 0.758 ns after reg_ack), 76 not (rst_n from 0.182 ns after reg_ack)
+   BENCH PASS
+
+   RTL of f501735 with replay_due set for any captured write at a reset:
+   reset_access: 91 writes, 91 carried out again after the reset (rst_n at most 2.727 ns after reg_ack), 0 not (rst_n from 1000000000.000 ns after reg_ack)
+   ERROR pc0 MARK write acknowledged 1.848 ns before rst_n fell landed again after the reset
+   (28 such errors in this sweep)
+
+On the RTL the replay window ends within one ``clk`` cycle of ``reg_ack`` at every phase that the sweep reached,
+inside the two cycles that the interface guide gives.
+
 Scan enable
 -----------
 

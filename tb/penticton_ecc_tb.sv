@@ -2118,6 +2118,41 @@ module penticton_ecc_tb;
     wait_cycles(8);
   endtask
 
+  // Write whose reg_ack is followed by rst_n after a given time
+  task automatic write_then_core_reset(input bit [9:0] address, input bit [31:0] data_in, input real after_ack_ns,
+                                       input int low_cycles, output real fall_ns, output real ack_ns);
+    int waited = 0;
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = data_in;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    fork
+      begin
+        @(posedge reg_ack);
+        fall_ns = off_clk_edge($realtime + after_ack_ns);
+        core_reset_at(fall_ns, low_cycles);
+      end
+      begin
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (!reg_ack && waited < 400);
+        ack_ns = ack_rise_ns;
+        if (!reg_ack) fail($sformatf("no reg_ack for the write to %03h", address));
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (reg_ack && waited < 400);
+      end
+    join
+    wait_cycles(8);
+  endtask
+
   // Writes and reads met by a core reset at every phase
   // A write not yet acknowledged when rst_n falls must land after the reset. A write acknowledged less than two
   // clk cycles before may land again after it, and a read returns the word from before or after the reset.
@@ -2130,6 +2165,7 @@ module penticton_ecc_tb;
     real fall_ns;
     real ack_ns;
     real latest_replay_ns = -1.0;
+    real earliest_kept_ns;
     int lost = 0;
     int replayed = 0;
     int acknowledged = 0;
@@ -2179,9 +2215,53 @@ module penticton_ecc_tb;
         ctrl_value = readback;
       end
     end
-    reg_clk_stretch_ns = 0.0;
     $display("reset_access: %0d writes, %0d lost, %0d acknowledged before rst_n fell, %0d of them carried out again (latest %0.3f ns before it)",
              trials, lost, acknowledged, replayed, latest_replay_ns);
+
+    $display("reset_access: CTRL and pc0 MARK writes with rst_n falling 0 to 3 clk cycles after reg_ack, reg_clk turning");
+    replayed = 0;
+    latest_replay_ns = -1.0;
+    earliest_kept_ns = 1.0e9;
+    for (int step = 0; step <= 90; step++) begin
+      real after_ns = 3.0 * period_ns * real'(step) / 90.0;
+      int low_cycles = 4 + (step * 7) % 30;
+      bit mark = step % 2 == 1;
+      bit [9:0] address = mark ? channel_address(0, OFFSET_MARK) : ADDRESS_CTRL;
+      bit [31:0] written = mark ? 32'h0000_011a : 32'h0000_0210;
+      bit [31:0] reset_value = mark ? 32'h0 : CTRL_RESET;
+      longint begin_cycle;
+
+      write_ctrl(32'h0000_0121);
+      write_mark(0, 32'h0000_0107);
+      begin_cycle = cycle;
+      if (mark) model[0].mark_write_start(begin_cycle, written);
+      else for (int pc = 0; pc < 2; pc++) model[pc].ctrl_write_begin(begin_cycle);
+      write_then_core_reset(address, written, after_ns, low_cycles, fall_ns, ack_ns);
+      reg_read(address, readback, read_begin, read_end);
+      if (readback == written) begin
+        replayed++;
+        if (fall_ns - ack_ns > latest_replay_ns) latest_replay_ns = fall_ns - ack_ns;
+        if (fall_ns - ack_ns >= 2.0 * period_ns) begin
+          fail($sformatf("%s write acknowledged %0.3f ns before rst_n fell landed again after the reset",
+                         mark ? "pc0 MARK" : "CTRL", fall_ns - ack_ns));
+        end
+      end else if (readback == reset_value) begin
+        if (fall_ns - ack_ns < earliest_kept_ns) earliest_kept_ns = fall_ns - ack_ns;
+      end else begin
+        fail($sformatf("%s reads %08h after a write of %08h acknowledged %0.3f ns before rst_n fell",
+                       mark ? "pc0 MARK" : "CTRL", readback, written, fall_ns - ack_ns));
+      end
+      if (mark) begin
+        model[0].mark_write_finish(cycle);
+        model[0].mark_resolve(cycle, readback);
+      end else begin
+        for (int pc = 0; pc < 2; pc++) model[pc].ctrl_write_end(cycle, readback);
+        ctrl_value = readback;
+      end
+    end
+    reg_clk_stretch_ns = 0.0;
+    $display("reset_access: 91 writes, %0d carried out again after the reset (rst_n at most %0.3f ns after reg_ack), %0d not (rst_n from %0.3f ns after reg_ack)",
+             replayed, latest_replay_ns, 91 - replayed, earliest_kept_ns);
 
     $display("reset_access: CTRL reads met by a short rst_n from 0 to 40 ns after reg_req");
     for (int step = 0; step <= 80; step++) begin

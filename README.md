@@ -67,7 +67,9 @@ sign-off times every mode and corner.
   branches 97.7%, mutants 100% and 95% in control logic).
 - The register port keeps every write that a core reset meets before its acknowledge, and `reg_rdata` never
   samples a changing word. The bench's `core_reset` run sweeps the reset through writes and reads and failed
-  63 of 161 writes on the RTL before the fix (`runs/register_port_1.rst`). The shift mode times `scan_en` at
+  63 of 161 writes on the RTL before the fix (`runs/register_port_1.rst`). A second sweep lowers `rst_n` 0 to
+  3 `clk` cycles after `reg_ack` in 91 writes, and a write lands again only with `rst_n` at most 0.758 ns after
+  `reg_ack`, inside the two cycles that the interface guide gives. The shift mode times `scan_en` at
   10 ns, and sign-off's shift-mode hold and setup pass on both revisions.
 - The documents' corrections of the drain time (255 cycles), the tag link's ready, the read latency at the
   PHY's peak rate (86 cycles) and the register port's rules, in the interface guide, the specification and
@@ -105,8 +107,8 @@ The build history up to the clean build is in `runs/history.rst`.
   later `make` run that stage again.
 - One mutant survives sign-off's draw (95, bit 28 of a saturating event counter stuck at 0), which no bench
   run reaches. The own counter span check catches it (`runs/checks_5.rst`).
-- The replay window of an acknowledged write after a core reset (less than two `clk` cycles) is checked by the
-  bench on three writes only, and that `reg_rdata` never samples a changing word rests on reading the RTL.
+- That `reg_rdata` never samples a changing word rests on reading the RTL, since a bench at the ports cannot
+  see it.
 - No bench run tests the scheduler's rule on writes to an address with a read outstanding, because the block
   sees no addresses. The protocol model covers it (`make model`).
 - Revision B's hand-off database keeps the block name `penticton_ecc`, since it is the signed-off file byte
