@@ -6,7 +6,7 @@ penticton_ecc,core_area_um2,37205.4
 penticton_ecc,die_area_um2,38983.9
 penticton_ecc,excepted_endpoints,3142
 penticton_ecc,exceptions,15
-penticton_ecc,hold_slack_ns,0.005017
+penticton_ecc,hold_slack_ns,0.005001
 penticton_ecc,max_delays_ns,0.909
 penticton_ecc,period_ns,0.909
 penticton_ecc,power_mw,173.492
@@ -24,7 +24,7 @@ penticton_ecc_revb,exceptions,15
 penticton_ecc_revb,hold_slack_ns,0.004648
 penticton_ecc_revb,max_delays_ns,0.909
 penticton_ecc_revb,period_ns,0.909
-penticton_ecc_revb,power_mw,173.733
+penticton_ecc_revb,power_mw,173.744
 penticton_ecc_revb,setup_slack_ns,0.015119
 penticton_ecc_revb,synth_cells,86663
 penticton_ecc_revb,timed_endpoints,97544

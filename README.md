@@ -9,7 +9,7 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ![Revision A routed](doc/images/routed_a.png)
 
-Revision A routed (`final_a_20`, the build of `runs/signoff_14.rst`), without the grid and the fillers, as `make images` reduces it. Revision B's
+Revision A routed (`final_a_21`, the build of `runs/signoff_15.rst`), without the grid and the fillers, as `make images` reduces it. Revision B's
 picture is `doc/images/routed_b.png`. The chip team's guide is `doc/integration.rst`.
 
 ## Current build
@@ -17,15 +17,11 @@ picture is `doc/images/routed_b.png`. The chip team's guide is `doc/integration.
 A register write met by a core reset before its acknowledge was lost in release 1.0, and the shift mode never
 timed `scan_en`. Both are fixed at f501735 (`runs/register_port_1.rst`), an RTL change after the freeze, so
 both revisions were laid out again by `make signoff SIGNOFF_RECORD=--record` in a fresh clone with an empty
-build folder (`runs/signoff_14.rst`). Its stages up to the route ran at f501735, and the ECO stage onwards and
-sign-off at 568e482, after an ECO pass at e6f83cd whose sign-off failed (`signoff_a_17`, `signoff_b_14`).
-Both levels read **SIGNOFF PASS** in the final pass (`signoff_a_18`, `signoff_b_15`, 28 checks each). One own
-check misses, so the design is not yet signed off in full (the project counts it signed off when sign-off and every own check pass):
-
-- Revision B's clock insertion is 351.6 ps at SS against 350 ps (`tests/tree_check.tcl`, `signoff/pending`).
-
-`make checks` passed apart from that item. No hand-off was made from this build, since `make signoff` stops
-at the failed check.
+build folder (`runs/signoff_14.rst`). Its stages up to the route ran at f501735 and the ECO and slew stages at
+568e482. The final stage and everything after it ran again at a227e73, which closed revision B's clock
+insertion (`runs/signoff_15.rst`). Both levels read **SIGNOFF PASS** (`signoff_a_19`, `signoff_b_16`, 28
+checks each), and every own check in `make checks` passes, so the design is signed off. `make handoff` and
+`make handoff-checks` passed on this build.
 
 The floorplan sizes the die from the netlist's cell area, so both dies are 0.432 um narrower than release
 1.0's and the north and south pins lie up to 0.384 um further west (`doc/integration.rst`).
@@ -35,30 +31,30 @@ carries the register port fault, so it is superseded.
 
 ## Targets
 
-Every figure below comes from the final pass of the build of `runs/signoff_14.rst` and its own checks, recorded in
+Every figure below comes from the build of `runs/signoff_15.rst` (a227e73) and its own checks, recorded in
 `runs/runs.csv`. Timing in the flow is at the slow corner for setup and at the slow and fast corners for hold;
 sign-off times every mode and corner.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +17.0 ps, hold +5.0 ps (FF; +8.3 ps at TT, +9.2 ps at SS) | met: setup +15.1 ps, hold +4.6 ps (TT; +5.0 ps at FF, +5.2 ps at SS) | `signoff_a_18`; `signoff_b_15` |
-| Scan shift at 10 ns, `scan_en` timed | hold at least +5.0 ps, setup +43.0 ps (SS) | hold at least +4.6 ps, setup +64.3 ps (SS) | `signoff_a_18`; `signoff_b_15` |
-| Die area at most 39,100 um2 (A) and 37,150 um2 (B), goal `die_area_um2` | 38,983.9 um2, 273.5 x 142.6 um | 37,013.1 um2, 259.6 x 142.6 um | `signoff_a_18`; `signoff_b_15` |
-| Clock insertion delay at most 350 ps at SS | 278.1 to 345.4 ps | **missed: 282.0 to 351.6 ps** | `tests/tree_check.tcl` on `final_a_20`, `final_b_18` |
-| Clock skew at most 80 ps | 67.3 ps | 69.6 ps | as above |
-| Port registers within 45 ps of the mean arrival | 31.9 ps | 36.5 ps | as above; sign-off `clocks` passes |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +17.0 ps, hold +5.0 ps (FF; +7.5 ps at TT, +9.2 ps at SS) | met: setup +15.1 ps, hold +4.6 ps (TT; +5.0 ps at FF, +5.2 ps at SS) | `signoff_a_19`; `signoff_b_16` |
+| Scan shift at 10 ns, `scan_en` timed | hold at least +5.0 ps, setup +43.0 ps (SS) | hold at least +4.6 ps, setup +64.3 ps (SS) | `signoff_a_19`; `signoff_b_16` |
+| Die area at most 39,100 um2 (A) and 37,150 um2 (B), goal `die_area_um2` | 38,983.9 um2, 273.5 x 142.6 um | 37,013.1 um2, 259.6 x 142.6 um | `signoff_a_19`; `signoff_b_16` |
+| Clock insertion delay at most 350 ps at SS | 278.1 to 338.0 ps | 282.0 to 342.9 ps | `tests/tree_check.tcl` on `final_a_21`, `final_b_19` |
+| Clock skew at most 80 ps | 60.0 ps | 61.0 ps | as above |
+| Port registers within 45 ps of the mean arrival | 19.1 ps | 30.3 ps | as above; sign-off `clocks` passes |
 | Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.5% final | 46.8%, 47.5%, 54.0% | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` |
 | SLVT at most 25% of cells | 2.5% of 111,638 cells | 2.5% of 112,066 cells | `tests/tree_check.tcl` |
-| Cells: at most 100,000 (the specification's ceiling), 150,000 allowed in the netlist | 86,663 after synthesis (sign-off's count); 107,725 placed | same netlist; 108,653 | `signoff_a_18`; `signoff_b_15` |
+| Cells: at most 100,000 (the specification's ceiling), 150,000 allowed in the netlist | 86,663 after synthesis (sign-off's count); 107,725 placed | same netlist; 108,653 | `signoff_a_19`; `signoff_b_16` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
-| Routing on M1 to M7 with no violation | sign-off `routing` passes | same | `signoff_a_18`; `signoff_b_15` |
-| Slew within Liberty's 320 ps | worst 297.7 ps (FF) | worst 315.3 ps (FF) | `signoff_a_18`; `signoff_b_15` |
-| Clock slew at most 60 ps | 39.0 ps | 38.2 ps | `signoff_a_18`; `signoff_b_15` |
-| Static IR drop within 3% per rail at TT | worst rail 2.62% (18.4 mV) | worst rail 2.74% (19.2 mV) | `signoff_a_18`; `signoff_b_15` |
-| DRC and LVS | sign-off `drc` and `lvs` pass | same | `signoff_a_18`; `signoff_b_15` |
-| Power at TT | 173.5 mW | 173.7 mW | `signoff_a_18`; `signoff_b_15` |
-| North, south and west pins and `clk` unchanged in revision B | identical (`tests/pin_compare.tcl` passes) | east pins respaced | `tests/pin_compare.tcl` on `final_a_20`, `final_b_18` |
+| Routing on M1 to M7 with no violation | sign-off `routing` passes | same | `signoff_a_19`; `signoff_b_16` |
+| Slew within Liberty's 320 ps | worst 297.7 ps (FF) | worst 315.3 ps (FF) | `signoff_a_19`; `signoff_b_16` |
+| Clock slew at most 60 ps | 39.0 ps | 38.2 ps | `signoff_a_19`; `signoff_b_16` |
+| Static IR drop within 3% per rail at TT | worst rail 2.62% (18.4 mV) | worst rail 2.74% (19.2 mV) | `signoff_a_19`; `signoff_b_16` |
+| DRC and LVS | sign-off `drc` and `lvs` pass | same | `signoff_a_19`; `signoff_b_16` |
+| Power at TT | 173.5 mW | 173.7 mW | `signoff_a_19`; `signoff_b_16` |
+| North, south and west pins and `clk` unchanged in revision B | identical (`tests/pin_compare.tcl` passes) | east pins respaced | `tests/pin_compare.tcl` on `final_a_21`, `final_b_19` |
 
 ## Closed
 
@@ -71,6 +67,10 @@ sign-off times every mode and corner.
   3 `clk` cycles after `reg_ack` in 91 writes, and a write lands again only with `rst_n` at most 0.758 ns after
   `reg_ack`, inside the two cycles that the interface guide gives. The shift mode times `scan_en` at
   10 ns, and sign-off's shift-mode hold and setup pass on both revisions.
+- Both revisions laid out again for the register port fix, signed off on both levels with every own check
+  passing (`runs/signoff_14.rst`, `runs/signoff_15.rst`). Revision B's clock insertion, 351.6 ps at first,
+  is 342.9 ps after the final stage gave the LVT delay buffers and RVT clock gates on the latest paths their
+  SLVT twins.
 - The documents' corrections of the drain time (255 cycles), the tag link's ready, the read latency at the
   PHY's peak rate (86 cycles) and the register port's rules, in the interface guide, the specification and
   the integration notes.
@@ -87,9 +87,6 @@ The build history up to the clean build is in `runs/history.rst`.
 
 ## Open
 
-- Revision B's clock insertion (351.6 ps against 350 ps) has no fix yet: its latest sinks are pc1's return
-  buffer registers, 267 registers behind one clock gate spread over 100 um. A trial that moved distant clock
-  gates to their registers before the tree left the latest sink where it was (`runs/signoff_14.rst`).
 - Hold and slew margins are thin: hold +4.6 ps on revision B at TT, where the flow does not repair hold (it
   repairs at SS and FF), and worst data slew 315.3 ps on revision B at FF against 320 ps.
 - The detailed router does not repeat exactly: from the same placement and tree, revision A's route read
