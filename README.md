@@ -20,14 +20,18 @@ both revisions were laid out again by `make signoff SIGNOFF_RECORD=--record` in 
 build folder (`runs/signoff_14.rst`). Its stages up to the route ran at f501735 and the ECO and slew stages at
 568e482. The final stage and everything after it ran again at a227e73, which closed revision B's clock
 insertion (`runs/signoff_15.rst`). Both levels read **SIGNOFF PASS** (`signoff_a_19`, `signoff_b_16`, 28
-checks each), and every own check in `make checks` passes, so the design is signed off. `make handoff` and
-`make handoff-checks` passed on this build.
+checks each), and every own check in `make checks` passes, so the design is signed off.
+
+Release 1.1 is commit d9ccb6c on this build (`runs/release_2.rst`): `signoff run --release` reads SIGNOFF PASS
+on both levels (`release_a_2`, `release_b_2`, 29 checks each, lock and record included), `make checks` passes,
+and `make handoff` and `make handoff-checks` wrote and checked both hand-off folders, whose manifests name
+d9ccb6c with a clean tree. The later commits change only records and documents.
 
 The floorplan sizes the die from the netlist's cell area, so both dies are 0.432 um narrower than release
 1.0's and the north and south pins lie up to 0.384 um further west (`doc/integration.rst`).
 
 Release 1.0 (912afc6, `runs/release_1.rst`, `runs/signoff_13.rst`) was signed off on both levels. Its layout
-carries the register port fault, so it is superseded.
+carries the register port fault, so release 1.1 supersedes it.
 
 ## Targets
 
