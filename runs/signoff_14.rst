@@ -99,6 +99,8 @@ latest arrival. A trial at the tree stage on revision B moved every clock gate m
 its registers to that middle, unless its enable kept less than 150 ps of setup (42 of 52 gates moved). The
 latest sink stayed at 379.5 ps, and the return gate of pc1 was found at the same place after the tree was built
 as without the move. Why it ends there was not traced, and the change was not kept.
+A later trace found the latest sinks beside that gate, behind a chain of LVT delay buffers, and the final
+stage's swap of those to SLVT closed the miss (``runs/signoff_15.rst``).
 
 Sign-off and the own checks
 ---------------------------
