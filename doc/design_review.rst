@@ -3,7 +3,7 @@ Penticton-ECC design review
 
 The plan of Penticton-ECC was reviewed before design work by working concrete cases through it and keeping
 only the faults that a case could show. Findings R1 to R11 come from the first review, and S1 to S6 from a
-second pass over the plan. P1 and P2 were found at the ports and in the constraints of the released block. Each fix is now part of the Penticton-ECC specification or the Penticton-ECC
+second pass over the plan. P1 to P3 were found at the ports and in the constraints of the released block. Each fix is now part of the Penticton-ECC specification or the Penticton-ECC
 interface guide. The last column says how far the covering test or run has come as of the last change to this file. Every
 bench run named there passes in ``signoff run signoff/penticton_ecc.toml --only lock,design,bench,mutants``,
 and both Murphi models pass in ``make model``.
@@ -205,3 +205,13 @@ In the table, ``tb`` stands for ``tb/penticton_ecc_tb.sv`` with the named ``+tes
        is static through a test.
      - Sign-off's timing in the shift mode, both revisions
      - Constraints fixed (``runs/register_port_1.rst``).
+   * - P3
+     - A write that the ``clk`` side had carried out when ``rst_n`` fell, and whose ``reg_ack`` rose during the
+       core reset, was lost when ``reg_rst_n`` followed before the core reset ended. The synchronized port
+       reset cleared the pending repeat although it abandoned no access.
+     - Serious
+     - The port reset cancels the repeat only while the taken access is still requested. At power-up the
+       core is reset a second time, since no reset may clear the repeat.
+     - ``tb +test=core_reset`` (CTRL and MARK writes met by ``rst_n``, acknowledged during the core reset and
+       followed by ``reg_rst_n``, the resets released in both orders)
+     - RTL fixed (``runs/register_port_2.rst``), and both revisions changed by an ECO on release 1.1.

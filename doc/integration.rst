@@ -438,9 +438,13 @@ least four cycles of its clock while it is asserted. Counted in rising edges of 
 reach their reset values from the second or third edge after the reset input falls, and leave them from the
 fourth or fifth edge after it rises.
 
-At power-up, keep both resets asserted while each clock runs at least four of its cycles, then release them in
-either order. Until ``reg_rst_n`` has acted, the register port's request has no defined value, and a core that
-leaves reset earlier can carry it out as a register write. The write path takes a beat from the first cycle after
+At power-up, keep both resets asserted while each clock runs at least four of its cycles and release them in
+either order. At least five ``clk`` cycles after ``rst_n`` rises, assert it once more for at least four ``clk``
+cycles, before you use the block. The first end of the core reset can carry out one register write of undefined
+address and data, because the register port keeps a write to be repeated after a core reset through a port reset
+and no reset defines that store at power-up. The second core reset clears what that write changed. Until
+``reg_rst_n`` has acted, the register port's request has no defined value, and a core that leaves reset earlier
+can carry it out as a register write. The write path takes a beat from the first cycle after
 the core reset ends. The tag link stays closed for a drain time of 255 cycles after it, with
 ``sch_rd_ready_pcN`` at 0, so that a late beat of a read from before the reset is dropped and counted rather than
 returned. Bits 0 and 1 of ``STATUS`` read 1 once the tag link of each pseudo-channel is open. A register access

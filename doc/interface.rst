@@ -47,10 +47,14 @@ of the domain's clock after the reset input changes:
    * - Outputs leave their reset values, ``fab_wr_ready`` and ``reg_ack`` may rise
      - From the fourth or fifth edge after the reset input rises
 
-Until the outputs are at their reset values, a transfer can still be accepted, and it is then lost in the
-reset. A clock must run while its reset is asserted, for at least four cycles. At power-up, keep both resets
-asserted while each clock runs at least four of its cycles, then release them in either order. "The first cycle
-after the reset ends" is the first cycle in which the domain's outputs may leave their reset values.
+Until the outputs are at their reset values, a transfer can still be accepted, and it is then lost in the reset.
+A clock must run while its reset is asserted, for at least four cycles. At power-up, keep both resets asserted
+while each clock runs at least four of its cycles and release them in either order. At least five ``clk`` cycles
+after ``rst_n`` rises, assert it once more for at least four ``clk`` cycles, before you use the block. The
+register port keeps a write that it has to repeat after a core reset through a port reset (see Resets of one
+domain), so no reset defines that store at power-up, and the first end of the core reset can carry out one
+register write of undefined address and data. The second core reset clears what that write changed. "The first
+cycle after the reset ends" is the first cycle in which the domain's outputs may leave their reset values.
 
 When ``test_mode`` is 1 the synchronizers are bypassed and each internal reset follows its reset input
 directly.
@@ -501,20 +505,23 @@ Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
 
 A core reset alone (``rst_n``) clears the tag queue, the raw store slots, the return buffer's completion queue,
-every beat in the pipes (write beats already accepted from the fabric included), the marks, the counters,
-the error log and ``CTRL``. Every tag that was outstanding is
-forgotten, and the block gives no ``sch_done`` for it. The scheduler and the fabric are expected to be reset
-with the core, or to treat every read that was outstanding at the reset as ended, including one whose class 4
-beat was already delivered. A retry request taken before the reset may still be reissued after the drain. While the core is in reset, ``fab_rd_valid``,
-``sch_retry_valid``, ``sch_done_valid`` and ``dfi_wrdata_en`` are 0, and ``fab_wr_ready`` and ``sch_rd_ready``
-are 0. A register access made while the core is in reset waits, and is carried out after the core reset ends.
-An access that is in progress when the core reset is asserted, and not yet acknowledged, is also carried out
-after the reset ends, so a write then applies to the reset values. A read then returns the value from before or
-after the reset. A write acknowledged less than two ``clk`` cycles before ``rst_n`` falls can also be carried
-out again after the reset.
+every beat in the pipes (write beats already accepted from the fabric included), the marks, the counters, the
+error log and ``CTRL``. Every tag that was outstanding is forgotten, and the block gives no ``sch_done`` for it.
+The scheduler and the fabric are expected to be reset with the core, or to treat every read that was outstanding
+at the reset as ended, including one whose class 4 beat was already delivered. A retry request taken before the
+reset may still be reissued after the drain. While the core is in reset, ``fab_rd_valid``, ``sch_retry_valid``,
+``sch_done_valid`` and ``dfi_wrdata_en`` are 0, and ``fab_wr_ready`` and ``sch_rd_ready`` are 0. A register
+access made while the core is in reset waits, and is carried out after the core reset ends. An access that is in
+progress when the core reset is asserted, and not yet acknowledged, is also carried out after the reset ends, so
+a write then applies to the reset values. A read then returns the value from before or after the reset. A write
+acknowledged less than two ``clk`` cycles before ``rst_n`` falls can also be carried out again after the reset.
+Once ``reg_ack`` has risen, a port reset no longer cancels this repeat. A write whose ``reg_ack`` rose before
+``reg_rst_n`` fell is carried out after the core reset ends, even when ``reg_rst_n`` is asserted and released
+while the core is still in reset.
 
-A register port reset alone (``reg_rst_n``) lowers ``reg_ack`` and abandons the access in progress. That access
-may or may not have taken effect. It takes effect, if at all, before the next access is carried out. Every
+A register port reset alone (``reg_rst_n``) lowers ``reg_ack`` and abandons the access in progress, which
+includes an access whose ``reg_ack`` rises after ``reg_rst_n`` falls. That access may or may not have taken
+effect. It takes effect, if at all, before the next access is carried out. Every
 register keeps its value, and the core goes on with its traffic. While ``reg_rst_n`` is asserted, no access is
 taken.
 

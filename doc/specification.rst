@@ -462,8 +462,14 @@ The core reset leaves the register port's done flag, its taken flag and the capt
 after the reset. A write that the core had already carried out is applied once more from the captured command,
 because the reset cleared it, even when ``reg_clk`` has acknowledged it in the meantime. A read that had already
 loaded its word keeps it, and only a newly taken read loads the word, so ``reg_rdata`` never samples a word that
-is changing. The port reset, synchronized into the ``clk`` domain, cancels a pending repeat at power-up and when
-it abandons the access.
+is changing. The port reset, synchronized into the ``clk`` domain, cancels a pending repeat only while the taken
+access is still requested, which is when it abandons that access. The ``reg_clk`` side's internal reset rises on
+one ``reg_clk`` edge and lowers the request flag on the next, so the synchronized reset reaches the ``clk`` side
+about one ``reg_clk`` period before the request falls. A write whose ``reg_ack`` rose before ``reg_rst_n`` fell
+has already lowered its request, so its repeat is kept through the port reset. A write that the core reset met
+and the port reset abandoned before its ``reg_ack`` rose is not carried out after the core reset. No reset
+clears a pending repeat while the core is in reset, so at power-up the first end of the core reset can carry out
+one write of undefined address and data, and the power-up sequence resets the core a second time.
 
 A register port reset alone lowers ``reg_ack`` and abandons the access in progress, which may or may not have
 taken effect. The registers keep their values and the core continues its traffic. The ``reg_clk`` side's

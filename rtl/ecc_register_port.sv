@@ -39,6 +39,7 @@ module ecc_register_port (
   logic        access_capture;
   logic        access_fresh;
   logic        replay_due;
+  logic        access_abandoned;
   logic        replay_issue;
   logic        done_flag;
   logic        response_load;
@@ -123,7 +124,7 @@ module ecc_register_port (
   );
 
   // Synchronize the port reset
-  // It clears a pending replay, which no core reset may clear, at power-up and when the port abandons its access.
+  // It cancels the pending replay of the access that it abandons, which no core reset may cancel.
   ecc_sync #(
     .WIDTH(1),
     .RESET_VALUE(1'b1)
@@ -139,6 +140,13 @@ module ecc_register_port (
   // synchronizer needs. An access that the reset cut short is taken again once it ends. A write already carried
   // out and signalled done is replayed from the captured command after the reset, because the reset cleared it,
   // even if reg_clk has acknowledged it meanwhile. A read already signalled keeps its response word.
+  // A port reset cancels the replay only while the taken access is still requested, that is, when it abandons
+  // that access. The reg_clk side's reset rises on one reg_clk edge and lowers the request on the next, so its
+  // synchronized copy arrives here about one reg_clk period before the request falls. The request of an access
+  // acknowledged before reg_rst_n fell has fallen already, so its replay is kept through the port reset.
+  // Only an abandoning port reset and the end of the core reset clear a pending replay, so at power-up it is
+  // unknown until the core reset first ends, and the power-up sequence resets the core a second time (interface
+  // guide, Resets of one domain).
   assign access_capture = request_sync && !access_taken && !rst && !replay_due;
   assign replay_issue = replay_due && !rst;
 
@@ -165,8 +173,10 @@ module ecc_register_port (
     end
   end
 
+  assign access_abandoned = port_reset_sync && request_sync && access_taken;
+
   always_ff @(posedge clk) begin
-    if (port_reset_sync) begin
+    if (access_abandoned) begin
       replay_due <= 1'b0;
     end else if (rst) begin
       if (access_taken && done_flag && request_sync && access_write) begin

@@ -1251,6 +1251,10 @@ module penticton_ecc_tb;
     for (int pc = 0; pc < 2; pc++) model[pc].reset_release(reset_rise_edge, reset_rise_edge + 5);
     repeat (3) @(negedge reg_clk);
     reg_rst_n = 1'b1;
+
+    // Reset the core once more
+    // A replay left from power-up holds a random command, and the end of the first core reset carries it out.
+    core_reset_pulse(4, 1'b0);
     wait_link_open(300);
     wait_cycles(4);
   endtask
@@ -1946,6 +1950,7 @@ module penticton_ecc_tb;
     check_all_registers();
 
     test_reset_access();
+    test_port_reset_in_core_reset();
   endtask
 
   // Access abandoned by reg_rst_n after the given reg_clk cycles
@@ -2051,9 +2056,8 @@ module penticton_ecc_tb;
     write_ctrl(CTRL_RESET);
   endtask
 
-  // Core reset at a given time, at any phase of clk
-  task automatic core_reset_at(input real fall_ns, input int low_cycles);
-    #(fall_ns - $realtime);
+  // Assert and release rst_n between clk edges, through the synchronizer
+  function automatic void core_reset_fall();
     reset_bypass = 1'b0;
     wipe_delay = 3;
     release_hold = 2;
@@ -2062,12 +2066,22 @@ module penticton_ecc_tb;
     core_reset_active = 1'b1;
     reset_wiped[0] = 1'b0;
     reset_wiped[1] = 1'b0;
-    repeat (low_cycles) @(posedge clk);
-    #(period_ns / 3.0);
+  endfunction
+
+  function automatic void core_reset_rise();
     rst_n = 1'b1;
     reset_rise_edge = cycle + 1;
     core_reset_active = 1'b0;
     for (int pc = 0; pc < 2; pc++) model[pc].reset_release(reset_rise_edge + release_hold - 2, reset_rise_edge + release_hold + 3);
+  endfunction
+
+  // Core reset at a given time, at any phase of clk
+  task automatic core_reset_at(input real fall_ns, input int low_cycles);
+    #(fall_ns - $realtime);
+    core_reset_fall();
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns / 3.0);
+    core_reset_rise();
   endtask
 
   // Move a time off the clk edges by at least 40 ps
@@ -2151,6 +2165,78 @@ module penticton_ecc_tb;
       end
     join
     wait_cycles(8);
+  endtask
+
+  // Write met by rst_n, then by reg_rst_n before the core reset ends
+  // Without abandon, reg_rst_n falls port_cycles reg_clk cycles after reg_ack, or with reg_req at 0 cycles.
+  // With abandon, it falls with reg_req port_ns after the reg_clk edge that first samples the request.
+  task automatic write_across_resets(input bit [9:0] address, input bit [31:0] data_in, input real fall_after_ns,
+                                     input bit abandon, input int port_cycles, input real port_ns, input bit core_first,
+                                     output bit acknowledged);
+    real sampled_ns;
+    real fall_ns;
+    int waited = 0;
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = data_in;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    @(posedge reg_clk);
+    sampled_ns = $realtime;
+
+    // Reset the core once the write is carried out
+    fall_ns = off_clk_edge(sampled_ns + fall_after_ns);
+    #(fall_ns - $realtime);
+    core_reset_fall();
+
+    // Abandon the request, or finish the handshake and then reset the port
+    if (abandon) begin
+      #(sampled_ns + port_ns - $realtime);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (2) @(negedge reg_clk);
+      acknowledged = ack_rise_ns > sampled_ns;
+    end else begin
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (!reg_ack && waited < 400);
+      acknowledged = reg_ack;
+      if (!reg_ack) fail($sformatf("no reg_ack for the write to %03h in a core reset", address));
+      if (ack_rise_ns < fall_ns) fail($sformatf("bench: reg_ack for the write to %03h rose before rst_n fell", address));
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      if (port_cycles == 0) reg_rst_n = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (reg_ack && waited < 400);
+      if (port_cycles > 0) begin
+        repeat (port_cycles) @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+      end
+    end
+    if (!core_reset_active) fail("bench: the core reset ended before reg_rst_n fell");
+
+    // Release the resets in the given order
+    if (core_first) begin
+      repeat (4) @(negedge reg_clk);
+      #(off_clk_edge($realtime) - $realtime);
+      core_reset_rise();
+      repeat (3) @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+    end else begin
+      repeat (5) @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      #(off_clk_edge($realtime + 8.0) - $realtime);
+      core_reset_rise();
+    end
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_CTRL;
+    reg_wdata = 32'h0;
+    wait_link_open(400);
   endtask
 
   // Writes and reads met by a core reset at every phase
@@ -2277,6 +2363,90 @@ module penticton_ecc_tb;
     end
     $display("reset_access: 81 reads, %0d returned the word from before the reset", old_words);
     wait_link_open(400);
+    check_all_registers();
+  endtask
+
+  // Port reset while the core is in reset, after the clk side has carried out a write
+  // An acknowledged write must survive the port reset. One that the port reset abandons before reg_ack rises has
+  // its repeat cancelled, so it must not land, and one whose reg_ack rises after reg_rst_n falls may land.
+  task automatic test_port_reset_in_core_reset();
+    int port_points [4] = '{0, 1, 2, 5};
+    real fall_points [3] = '{6.0, 11.0, 21.0};
+    real abandon_points [3] = '{15.0, 15.0, 25.0};
+    bit [31:0] readback;
+    longint read_begin;
+    longint read_end;
+    bit acknowledged;
+    int lost = 0;
+    int landed = 0;
+    int late_acks = 0;
+
+    $display("reset_access: CTRL and pc0 MARK writes acknowledged in a core reset, then reg_rst_n before the core reset ends");
+    for (int step = 0; step < 16; step++) begin
+      bit mark = step % 2 == 1;
+      bit core_first = (step / 2) % 2 == 1;
+      int port_cycles = port_points[step / 4];
+      bit [9:0] address = mark ? channel_address(0, OFFSET_MARK) : ADDRESS_CTRL;
+      bit [31:0] written = mark ? 32'h0000_011a : 32'h0000_0210;
+
+      write_ctrl(32'h0000_0121);
+      write_mark(0, 32'h0000_0107);
+      if (mark) model[0].mark_write_start(cycle, written);
+      else for (int pc = 0; pc < 2; pc++) model[pc].ctrl_write_begin(cycle);
+      write_across_resets(address, written, 21.0, 1'b0, port_cycles, 0.0, core_first, acknowledged);
+      reg_read(address, readback, read_begin, read_end);
+      if (readback != written) begin
+        lost++;
+        fail($sformatf("%s write of %08h acknowledged in a core reset, reg_rst_n %0d reg_clk cycles after reg_ack fell, %s released first, lost: reads %08h",
+                       mark ? "pc0 MARK" : "CTRL", written, port_cycles, core_first ? "rst_n" : "reg_rst_n", readback));
+      end
+      if (mark) begin
+        model[0].mark_write_finish(cycle);
+        model[0].mark_resolve(cycle, readback);
+      end else begin
+        for (int pc = 0; pc < 2; pc++) model[pc].ctrl_write_end(cycle, readback);
+        ctrl_value = readback;
+      end
+    end
+    $display("reset_access: 16 writes, %0d lost", lost);
+
+    $display("reset_access: CTRL and pc0 MARK writes abandoned by reg_rst_n in a core reset, then a write and a read");
+    for (int step = 0; step < 12; step++) begin
+      bit mark = step % 2 == 1;
+      bit core_first = (step / 2) % 2 == 1;
+      real fall_after_ns = fall_points[step / 4];
+      bit [9:0] address = mark ? channel_address(0, OFFSET_MARK) : ADDRESS_CTRL;
+      bit [31:0] written = mark ? 32'h0000_011a : 32'h0000_0210;
+      bit [31:0] reset_value = mark ? 32'h0 : CTRL_RESET;
+      bit [31:0] following = mark ? 32'h0000_0109 : 32'h0000_0312;
+
+      write_ctrl(32'h0000_0121);
+      write_mark(0, 32'h0000_0107);
+      if (!mark) for (int pc = 0; pc < 2; pc++) model[pc].ctrl_write_begin(cycle);
+      write_across_resets(address, written, fall_after_ns, 1'b1, 0, abandon_points[step / 4], core_first, acknowledged);
+      reg_read(address, readback, read_begin, read_end);
+      if (acknowledged) late_acks++;
+      if (readback == written) begin
+        landed++;
+        if (!acknowledged) begin
+          fail($sformatf("%s write of %08h abandoned by reg_rst_n in a core reset before any reg_ack landed after the reset",
+                         mark ? "pc0 MARK" : "CTRL", written));
+        end
+      end else if (readback != reset_value) begin
+        fail($sformatf("%s reads %08h after a write of %08h abandoned by reg_rst_n in a core reset, expected it or %08h",
+                       mark ? "pc0 MARK" : "CTRL", readback, written, reset_value));
+      end
+      if (mark) begin
+        model[0].mark_resolve(cycle, readback);
+        write_mark(0, following);
+      end else begin
+        for (int pc = 0; pc < 2; pc++) model[pc].ctrl_write_end(cycle, readback);
+        write_ctrl(following);
+      end
+      read_expect(address, following, mark ? "pc0 MARK after an abandoned write" : "CTRL after an abandoned write");
+    end
+    $display("reset_access: 12 writes abandoned, %0d landed, %0d did not, reg_ack rose after reg_rst_n in %0d", landed,
+             12 - landed, late_acks);
     check_all_registers();
   endtask
 

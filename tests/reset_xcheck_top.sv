@@ -82,14 +82,47 @@ module reset_xcheck_top;
     end
   endtask
 
+  // Check the pending replay
+  // It holds its power-up value until the first core reset ends, and that end carries it out as a write.
+  bit replay_failed = 1'b0;
+
+  task automatic check_replay();
+    if (dut.u_register_port.replay_due !== 1'b0) begin
+      replay_failed = 1'b1;
+      $display("FAIL     replay_due is %b as rst_n rises at %0.3f ns", dut.u_register_port.replay_due, $realtime);
+    end else begin
+      $display("replay_due is 0 as rst_n rises at %0.3f ns", $realtime);
+    end
+  endtask
+
   initial begin
     // Hold both resets with both clocks running
     $display("Resets asserted, both clocks running");
-    repeat (6) @(posedge reg_clk);
+    repeat (3) @(posedge reg_clk);
+
+    // Make the pending replay unknown again
+    // Icarus takes the unknown core reset of the first clk edge as released and clears the flag, while hardware
+    // keeps its power-up value through the reset.
+    force dut.u_register_port.replay_due = 1'bx;
+    #0.2;
+    release dut.u_register_port.replay_due;
+    $display("replay_due set to %b at %0.3f ns", dut.u_register_port.replay_due, $realtime);
+    repeat (3) @(posedge reg_clk);
     #1.3;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     $display("Resets released at %0.3f ns", $realtime);
+
+    // Reset the core a second time
+    repeat (8) @(negedge clk);
+    rst_n = 1'b0;
+    $display("Core reset asserted again at %0.3f ns", $realtime);
+    repeat (6) @(negedge clk);
+
+    // Check the pending replay as the core reset ends
+    check_replay();
+    rst_n = 1'b1;
+    $display("Core reset released at %0.3f ns", $realtime);
 
     // Wait 20 core cycles, then check at every core cycle until 20 register cycles have passed
     repeat (20) @(negedge clk);
@@ -107,8 +140,9 @@ module reset_xcheck_top;
     disable fork;
     check_controls();
 
-    if (unknowns > 0 || samples < 100) begin
-      $display("Reset check FAILED: %0d unknown control values in %0d samples", unknowns, samples);
+    if (unknowns > 0 || samples < 100 || replay_failed) begin
+      $display("Reset check FAILED: %0d unknown control values in %0d samples, replay_due %s", unknowns, samples,
+               replay_failed ? "not 0" : "0");
       $fatal(1);
     end
     $display("Reset check PASSED: %0d control outputs known in %0d samples up to %0.3f ns", CONTROLS, samples,
