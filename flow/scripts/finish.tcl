@@ -1,15 +1,15 @@
 # Fill and GDS
 
 source flow/scripts/setup.tcl
-read_db $results/5_3_slew.odb
+read_db $results/5_4_port_eco.odb
 set block [ord::get_db_block]
 
-# Read the corners, the slew stage's extracted wires and the constraints of the built tree
+# Read the corners, the port ECO's extracted wires and the constraints of the built tree
 source flow/scripts/timing.tcl
 read_corners
 # The wires before the constraints, so that the port budgets' reference is picked on them, as in the ECO
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_3_slew.spef
+  read_spef -corner $corner $results/5_4_port_eco.spef
 }
 # Hold at the data inputs is timed from a zero-slew edge, as in the views (flow/scripts/undriven_hold.tcl)
 source flow/scripts/undriven_hold.tcl
