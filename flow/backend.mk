@@ -65,7 +65,8 @@ $(BUILD_DIR)/$(level_$(1))/5_4_port_eco.odb $(BUILD_DIR)/$(level_$(1))/5_4_port_
 
 $(BUILD_DIR)/$(level_$(1))/6_final.odb $(BUILD_DIR)/$(level_$(1))/6_final.def $(BUILD_DIR)/$(level_$(1))/6_final.gds &: \
   $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_4_port_eco.odb flow/constraints/func.sdc flow/revision_$(1).tcl \
-  flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/finish.tcl flow/scripts/undriven_hold.tcl)
+  flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/finish.tcl flow/scripts/undriven_hold.tcl \
+  $(BUILD_DIR)/synth/penticton_ecc.v $(ECO_BASE)/synth/penticton_ecc.v)
 	$(call run_backend_stage,$(1),finish,6_final)
 
 cts-$(1): $(BUILD_DIR)/$(level_$(1))/4_cts.odb
