@@ -52,9 +52,7 @@ test-floorplan-b: test-place
 	REVISION=b $(OPENROAD_RUN) tests/floorplan_check.tcl
 
 # Run the project's own checks
-# On the final databases where they exist, else on the placed ones; the tree check needs the final ones. The
-# floorplan check reads the placement and netlist that the final databases come from, release 1.1's
-# (flow/backend.mk).
+# On the final databases where they exist, else on the placed ones; the tree check needs the final ones.
 STAGE_DB = $(if $(wildcard build/$(1)/6_final.odb),build/$(1)/6_final.odb,build/$(1)/3_place.odb)
 checks:
 	status=0; \
@@ -62,9 +60,9 @@ checks:
 	DATABASE_A=$(call STAGE_DB,penticton_ecc) DATABASE_B=$(call STAGE_DB,penticton_ecc_revb) \
 	  $(OPENROAD_RUN) tests/pin_compare.tcl || status=1; \
 	DATABASE=$(call STAGE_DB,penticton_ecc) THREADS=$(NUM_CORES) bash tests/scan_shift.sh || status=1; \
-	DATABASE=$(ECO_BASE)/penticton_ecc/3_place.odb THREADS=$(NUM_CORES) bash tests/scan_shift_fault.sh || status=1; \
+	DATABASE=build/penticton_ecc/3_place.odb THREADS=$(NUM_CORES) bash tests/scan_shift_fault.sh || status=1; \
 	for revision in a b; do \
-	  REVISION=$$revision BUILD_DIR=$(ECO_BASE) $(OPENROAD_RUN) tests/floorplan_check.tcl || status=1; \
+	  REVISION=$$revision $(OPENROAD_RUN) tests/floorplan_check.tcl || status=1; \
 	  REVISION=$$revision $(OPENROAD_RUN) tests/tree_check.tcl || status=1; \
 	done; \
 	for level in penticton_ecc penticton_ecc_revb; do \
@@ -74,9 +72,8 @@ checks:
 	done; \
 	exit $$status
 
-# Rebuild every level to GDS and the hand-off views, sign it off, and hand it off
-# Each level is release 1.1's slew stage with the register port ECO (flow/backend.mk), and release 1.1 is built
-# at its own commit first where ECO_BASE does not hold it yet. Both revisions are built side by side at seven threads each, and both levels are signed off side by side at
+# Rebuild every level from the netlist to GDS and the hand-off views, sign it off, and hand it off
+# Both revisions are built side by side at seven threads each, and both levels are signed off side by side at
 # seven jobs each, each run in its own folder with its log beside it, while the project's own checks run on two
 # threads beside them (their log is build/signoff/checks.log). SIGNOFF_RECORD=--record renews
 # runs/signoff.csv after a change that moves the main figures.

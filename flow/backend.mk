@@ -1,20 +1,11 @@
 # Back-end stages
 
 # These rules use the checksum records and level names of flow/physical.mk, which is included first.
-.PHONY: views-a views-b eco-a eco-b slew-a slew-b port-eco-a port-eco-b cts grt route final cts-a cts-b grt-a grt-b \
-  route-a route-b final-a final-b
+.PHONY: views-a views-b eco-a eco-b slew-a slew-b cts grt route final cts-a cts-b grt-a grt-b route-a route-b final-a final-b
 cts: cts-$(REVISION)
 grt: grt-$(REVISION)
 route: route-$(REVISION)
 final: final-$(REVISION)
-
-# Release 1.1, whose slew-stage databases the register port ECO starts from
-# The final stage takes the ECO's databases, so the stages from the floorplan to the slew stage of this commit's
-# netlist are not part of the signed-off build.
-ECO_COMMIT := d9ccb6c
-ECO_SOURCE ?= $(BUILD_DIR)/release_1.1
-ECO_BASE ?= $(ECO_SOURCE)/build
-export ECO_BASE
 
 # Run one back-end stage and keep its log
 # $(1) revision, $(2) script, $(3) log name
@@ -23,7 +14,7 @@ define run_backend_stage
 	@echo "Revision $(1): $(2)"
 	@$(call openroad_run,$(1)) flow/scripts/$(2).tcl > $(BUILD_DIR)/$(level_$(1))/logs/$(3).log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(level_$(1))/logs/$(3).log; exit 1; }
-	@grep -E "^(Wrote|Tree|Clock|Balancing|Inserted|Swapped|After|Global route|Routed|Renamed|ECO|Port ECO|Slew|Every|Trunk)" \
+	@grep -E "^(Wrote|Tree|Clock|Balancing|Inserted|Swapped|After|Global route|Routed|Renamed|ECO|Slew|Every|Trunk)" \
 	  $(BUILD_DIR)/$(level_$(1))/logs/$(3).log || true
 endef
 
@@ -52,21 +43,9 @@ $(BUILD_DIR)/$(level_$(1))/5_3_slew.odb: $(call checksums,$(BUILD_DIR)/$(level_$
   flow/scripts/eco_slew.tcl flow/scripts/split.tcl flow/scripts/undriven_hold.tcl)
 	$(call run_backend_stage,$(1),eco_slew,5_3_slew)
 
-# Release 1.1's slew stage, built at its own commit in a worktree of its own unless ECO_BASE already holds it
-$(ECO_BASE)/$(level_$(1))/5_3_slew.odb:
-	@[ -d $(ECO_SOURCE) ] || git worktree add --detach $(ECO_SOURCE) $(ECO_COMMIT)
-	$(MAKE) -C $(ECO_SOURCE) slew-$(1) BUILD_DIR=build NUM_CORES=$(NUM_CORES)
-
-# Register port repair as an ECO on release 1.1's slew stage (runs/register_port_2.rst)
-$(BUILD_DIR)/$(level_$(1))/5_4_port_eco.odb $(BUILD_DIR)/$(level_$(1))/5_4_port_eco.spef &: \
-  $(call checksums,$(ECO_BASE)/$(level_$(1))/5_3_slew.odb flow/revision_$(1).tcl flow/scripts/setup.tcl \
-  flow/scripts/timing.tcl flow/scripts/undriven_hold.tcl flow/scripts/port_eco.tcl)
-	$(call run_backend_stage,$(1),port_eco,5_4_port_eco)
-
 $(BUILD_DIR)/$(level_$(1))/6_final.odb $(BUILD_DIR)/$(level_$(1))/6_final.def $(BUILD_DIR)/$(level_$(1))/6_final.gds &: \
-  $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_4_port_eco.odb flow/constraints/func.sdc flow/revision_$(1).tcl \
-  flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/finish.tcl flow/scripts/undriven_hold.tcl \
-  $(BUILD_DIR)/synth/penticton_ecc.v $(ECO_BASE)/synth/penticton_ecc.v)
+  $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_3_slew.odb flow/constraints/func.sdc flow/revision_$(1).tcl \
+  flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/finish.tcl flow/scripts/undriven_hold.tcl)
 	$(call run_backend_stage,$(1),finish,6_final)
 
 cts-$(1): $(BUILD_DIR)/$(level_$(1))/4_cts.odb
@@ -74,7 +53,6 @@ grt-$(1): $(BUILD_DIR)/$(level_$(1))/5_1_global_route.odb
 route-$(1): $(BUILD_DIR)/$(level_$(1))/5_route.odb
 eco-$(1): $(BUILD_DIR)/$(level_$(1))/5_2_eco.odb
 slew-$(1): $(BUILD_DIR)/$(level_$(1))/5_3_slew.odb
-port-eco-$(1): $(BUILD_DIR)/$(level_$(1))/5_4_port_eco.odb
 final-$(1): $(BUILD_DIR)/$(level_$(1))/6_final.gds
 endef
 
