@@ -8,13 +8,14 @@ slot, with the DFI pins facing the PHY (south), the fabric pins facing the fabri
 facing the channel's scheduler (west).
 
 The figures in these notes come from a clean build of both revisions from an empty build folder, described in
-the run records "Both revisions laid out again for the register port repair" and "Revision B's clock
-insertion, closed in the final stage". It replaces the release build, because the register port changed: a
-register write could be lost across a core reset, and the RTL is fixed. Its final databases are the runs
-``final_a_21`` and ``final_b_19``, their views ``views_a_10`` and ``views_b_9``, and their sign-off runs
-``signoff_a_19`` and ``signoff_b_16``, which read SIGNOFF PASS. Every figure that can be read from a final
-database or its views is printed by the probe ``flow/probes/integration_figures.tcl`` or by the Liberty check
-(see `Figures`_), and each table names the run it was read from.
+the run records "Both revisions laid out again for the register port repair" and "Revision B's clock insertion,
+closed in the final stage". It replaces the release build, because the register port changed: a register write
+could be lost across a core reset, and the RTL is fixed. Its final databases are the runs ``final_a_21`` and
+``final_b_19``, their views ``views_a_10`` and ``views_b_9``, and their sign-off runs ``signoff_a_19`` and
+``signoff_b_16``, which read SIGNOFF PASS. Every figure that can be read from a final database or its views is
+printed by the probe ``flow/probes/integration_figures.tcl`` or by the Liberty check (see `Figures`_), and each
+table names the run it was read from. The RTL has changed since in the register port, by one gate and a longer
+power-up sequence (see `Resets and the scheduler`_), and the figures of its layout are not entered here yet.
 
 Placement
 ---------

@@ -99,7 +99,8 @@ A first draw of ``signoff run signoff/penticton_ecc.toml --only lock,design,benc
 (bench 281.6 Gb/s both ways, mutants above their bars) but left mutant 98 alive, the taken flag stuck at 0 in
 the abandon term. The abandoned writes then only had to read either value. The bench now requires the reset
 value for a write abandoned before any ``reg_ack``, as the specification states, and the mutant fails 8 of the
-12.
+12. In the sign-off runs of ``runs/signoff_16.rst`` the one survivor is the earlier mutant 95, which the counter
+span check catches.
 
 Weaknesses and what was not run
 -------------------------------

@@ -9,70 +9,73 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ![Revision A routed](doc/images/routed_a.png)
 
-Revision A routed (`final_a_21`, the build of `runs/signoff_15.rst`), without the grid and the fillers, as `make images` reduces it. Revision B's
+Revision A routed (`final_a_21`, release 1.1's build of `runs/signoff_15.rst`), without the grid and the fillers, as `make images` reduces it. Revision B's
 picture is `doc/images/routed_b.png`. The chip team's guide is `doc/integration.rst`.
 
 ## Current build
 
-A register write met by a core reset before its acknowledge was lost in release 1.0, and the shift mode never
-timed `scan_en`. Both are fixed at f501735 (`runs/register_port_1.rst`), an RTL change after the freeze, so
-both revisions were laid out again by `make signoff SIGNOFF_RECORD=--record` in a fresh clone with an empty
-build folder (`runs/signoff_14.rst`). Its stages up to the route ran at f501735 and the ECO and slew stages at
-568e482. The final stage and everything after it ran again at a227e73, which closed revision B's clock
-insertion (`runs/signoff_15.rst`). Both levels read **SIGNOFF PASS** (`signoff_a_19`, `signoff_b_16`, 28
-checks each), and every own check in `make checks` passes, so the design is signed off.
+Release 1.1 lost a register write that a core reset met after the `clk` side had carried it out, when
+`reg_ack` rose during the core reset and `reg_rst_n` followed before the core reset ended. The RTL is fixed at
+16e5995 (`runs/register_port_2.rst`), which adds one gate and a second core reset to the power-up sequence
+(interface guide, section Clocks and resets). The design is not signed off at this RTL yet.
 
-Release 1.1 is commit d9ccb6c on this build (`runs/release_2.rst`): `signoff run --release` reads SIGNOFF PASS
-on both levels (`release_a_2`, `release_b_2`, 29 checks each, lock and record included), `make checks` passes,
-and `make handoff` and `make handoff-checks` wrote and checked both hand-off folders, whose manifests name
-d9ccb6c with a clean tree. The later commits change only records and documents.
+An ECO of the gate on release 1.1's slew-stage databases (24b9ec8, decc8cd) passes 27 of the 28 sign-off checks
+on both levels (`signoff_a_21`, `signoff_b_18`) and every own check in `make checks`. It fails `equiv`, whose
+proof leaves 23 (A) and 26 (B) registers of the encoders undecided, since the layout keeps release 1.1's mapping
+of the encoders' parity trees and the current synthesis maps them differently (`runs/signoff_16.rst`). The
+flow is back to the whole flow at 2924388, and a new layout of both revisions from the current netlist has no
+result at this commit. The ECO's scripts stay in `flow/eco/` and run at decc8cd.
 
-The floorplan sizes the die from the netlist's cell area, so both dies are 0.432 um narrower than release
+Release 1.1 (d9ccb6c, `runs/release_2.rst`) is the last build signed off on both levels, on the RTL before this
+fix. Release 1.0 (912afc6, `runs/release_1.rst`) carries the first register port fault as well. The floorplan
+sizes the die from the netlist's cell area, so both dies of release 1.1 are 0.432 um narrower than release
 1.0's and the north and south pins lie up to 0.384 um further west (`doc/integration.rst`).
-
-Release 1.0 (912afc6, `runs/release_1.rst`, `runs/signoff_13.rst`) was signed off on both levels. Its layout
-carries the register port fault, so release 1.1 supersedes it.
 
 ## Targets
 
-Every figure below comes from the build of `runs/signoff_15.rst` (a227e73) and its own checks, recorded in
-`runs/runs.csv`. Timing in the flow is at the slow corner for setup and at the slow and fast corners for hold;
-sign-off times every mode and corner.
+Every figure below comes from the port ECO build (decc8cd, `runs/signoff_16.rst`) and its own checks, recorded
+in `runs/runs.csv`. Its sign-off reads SIGNOFF FAIL on `equiv` alone, so these figures are not signed off; release
+1.1's signed-off figures are in `runs/signoff_15.rst`. Timing in the flow is at the slow corner for setup and at
+the slow and fast corners for hold; sign-off times every mode and corner.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +17.0 ps, hold +5.0 ps (FF; +7.5 ps at TT, +9.2 ps at SS) | met: setup +15.1 ps, hold +4.6 ps (TT; +5.0 ps at FF, +5.2 ps at SS) | `signoff_a_19`; `signoff_b_16` |
-| Scan shift at 10 ns, `scan_en` timed | hold at least +5.0 ps, setup +43.0 ps (SS) | hold at least +4.6 ps, setup +64.3 ps (SS) | `signoff_a_19`; `signoff_b_16` |
-| Die area at most 39,100 um2 (A) and 37,150 um2 (B), goal `die_area_um2` | 38,983.9 um2, 273.5 x 142.6 um | 37,013.1 um2, 259.6 x 142.6 um | `signoff_a_19`; `signoff_b_16` |
-| Clock insertion delay at most 350 ps at SS | 278.1 to 338.0 ps | 282.0 to 342.9 ps | `tests/tree_check.tcl` on `final_a_21`, `final_b_19` |
-| Clock skew at most 80 ps | 60.0 ps | 61.0 ps | as above |
-| Port registers within 45 ps of the mean arrival | 19.1 ps | 30.3 ps | as above; sign-off `clocks` passes |
-| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.5% final | 46.8%, 47.5%, 54.0% | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` |
-| SLVT at most 25% of cells | 2.5% of 111,638 cells | 2.5% of 112,066 cells | `tests/tree_check.tcl` |
-| Cells: at most 100,000 (the specification's ceiling), 150,000 allowed in the netlist | 86,663 after synthesis (sign-off's count); 107,725 placed | same netlist; 108,653 | `signoff_a_19`; `signoff_b_16` |
+| Final netlist proved equal to the synthesized one (sign-off `equiv`) | not met: 23 encoder registers undecided | not met: 26 undecided | `signoff_a_21`; `signoff_b_18` |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +15.2 ps, hold +5.1 ps (FF; +7.3 ps at TT, +10.0 ps at SS) | met: setup +16.1 ps, hold +5.0 ps (FF; +5.1 ps at TT, +5.0 ps at SS) | `signoff_a_21`; `signoff_b_18` |
+| Scan shift at 10 ns, `scan_en` timed | hold at least +5.1 ps, setup +43.7 ps (SS) | hold at least +5.0 ps, setup +59.1 ps (SS) | `signoff_a_21`; `signoff_b_18` |
+| Die area at most 39,100 um2 (A) and 37,150 um2 (B), goal `die_area_um2` | 38,983.9 um2, 273.5 x 142.6 um | 37,013.1 um2, 259.6 x 142.6 um | `signoff_a_21`; `signoff_b_18` |
+| Clock insertion delay at most 350 ps at SS | 278.8 to 339.4 ps | 282.5 to 343.2 ps | `tests/tree_check.tcl` on `final_a_23`, `final_b_21` |
+| Clock skew at most 80 ps | 60.6 ps | 60.6 ps | as above |
+| Port registers within 45 ps of the mean arrival | 17.9 ps | 30.3 ps | as above; sign-off `clocks` passes |
+| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.5% final | 46.8%, 47.5%, 54.0% | `tests/floorplan_check.tcl` on release 1.1's placement, `tests/tree_check.tcl` |
+| SLVT at most 25% of cells | 2.4% of 111,639 cells | 2.5% of 112,067 cells | `tests/tree_check.tcl` |
+| Cells: at most 100,000 (the specification's ceiling), 150,000 allowed in the netlist | 86,887 after synthesis (sign-off's count); 107,726 placed | same netlist; 108,654 | `signoff_a_21`; `signoff_b_18` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
-| Routing on M1 to M7 with no violation | sign-off `routing` passes | same | `signoff_a_19`; `signoff_b_16` |
-| Slew within Liberty's 320 ps | worst 297.7 ps (FF) | worst 315.3 ps (FF) | `signoff_a_19`; `signoff_b_16` |
-| Clock slew at most 60 ps | 39.0 ps | 38.2 ps | `signoff_a_19`; `signoff_b_16` |
-| Static IR drop within 3% per rail at TT | worst rail 2.62% (18.4 mV) | worst rail 2.74% (19.2 mV) | `signoff_a_19`; `signoff_b_16` |
-| DRC and LVS | sign-off `drc` and `lvs` pass | same | `signoff_a_19`; `signoff_b_16` |
-| Power at TT | 173.5 mW | 173.7 mW | `signoff_a_19`; `signoff_b_16` |
-| North, south and west pins and `clk` unchanged in revision B | identical (`tests/pin_compare.tcl` passes) | east pins respaced | `tests/pin_compare.tcl` on `final_a_21`, `final_b_19` |
+| Routing on M1 to M7 with no violation | sign-off `routing` passes | same | `signoff_a_21`; `signoff_b_18` |
+| Slew within Liberty's 320 ps | worst 300.0 ps (SS) | worst 299.7 ps (FF) | `signoff_a_21`; `signoff_b_18` |
+| Clock slew at most 60 ps | 39.3 ps | 36.4 ps | `signoff_a_21`; `signoff_b_18` |
+| Static IR drop within 3% per rail at TT | worst rail 2.62% (18.4 mV) | worst rail 2.74% (19.2 mV) | `signoff_a_21`; `signoff_b_18` |
+| DRC and LVS | sign-off `drc` and `lvs` pass | same | `signoff_a_21`; `signoff_b_18` |
+| Power at TT | 173.3 mW | 173.5 mW | `signoff_a_21`; `signoff_b_18` |
+| North, south and west pins and `clk` unchanged in revision B | identical (`tests/pin_compare.tcl` passes) | east pins respaced | `tests/pin_compare.tcl` on `final_a_23`, `final_b_21` |
 
 ## Closed
 
 - RTL at full size with the 16 macros, the reference model, the self-checking testbench and the Murphi
   models of the retry protocol. Sign-off's `design`, `bench`, `coverage` and `mutants` pass (lines 100%,
   branches 97.7%, mutants 100% and 95% in control logic).
-- The register port keeps every write that a core reset meets before its acknowledge, and `reg_rdata` never
-  samples a changing word. The bench's `core_reset` run sweeps the reset through writes and reads and failed
-  63 of 161 writes on the RTL before the fix (`runs/register_port_1.rst`). A second sweep lowers `rst_n` 0 to
-  3 `clk` cycles after `reg_ack` in 91 writes, and a write lands again only with `rst_n` at most 0.758 ns after
-  `reg_ack`, inside the two cycles that the interface guide gives. The shift mode times `scan_en` at
-  10 ns, and sign-off's shift-mode hold and setup pass on both revisions.
-- Both revisions laid out again for the register port fix, signed off on both levels with every own check
-  passing (`runs/signoff_14.rst`, `runs/signoff_15.rst`). Revision B's clock insertion, 351.6 ps at first,
+- The register port keeps every write that a core reset meets before its acknowledge, also when `reg_rst_n`
+  follows inside the core reset after `reg_ack`, and `reg_rdata` never samples a changing word. The bench's
+  `core_reset` run sweeps the reset through writes and reads and failed 63 of 161 writes on the RTL before the
+  first fix (`runs/register_port_1.rst`). Its 16 writes acknowledged in a core reset and followed by
+  `reg_rst_n` were all lost on release 1.1, and none is now (`runs/register_port_2.rst`). A second sweep
+  lowers `rst_n` 0 to 3 `clk` cycles after `reg_ack` in 91 writes, and a write lands again only with `rst_n` at
+  most 0.758 ns after `reg_ack`, inside the two cycles that the interface guide gives. Sign-off's `design`,
+  `bench`, `coverage` and `mutants` pass on this RTL. The shift mode times `scan_en` at 10 ns, and sign-off's
+  shift-mode hold and setup pass on both revisions.
+- Release 1.1: both revisions laid out again for the first register port fix, signed off on both levels with
+  every own check passing (`runs/signoff_14.rst`, `runs/signoff_15.rst`). Revision B's clock insertion, 351.6 ps at first,
   is 342.9 ps after the final stage gave the LVT delay buffers and RVT clock gates on the latest paths their
   SLVT twins.
 - The documents' corrections of the drain time (255 cycles), the tag link's ready, the read latency at the
@@ -91,8 +94,19 @@ The build history up to the clean build is in `runs/history.rst`.
 
 ## Open
 
-- Hold and slew margins are thin: hold +4.6 ps on revision B at TT, where the flow does not repair hold (it
-  repairs at SS and FF), and worst data slew 315.3 ps on revision B at FF against 320 ps.
+- The layout of the current RTL is not signed off. The port ECO build fails sign-off's `equiv` on undecided
+  encoder registers (`runs/signoff_16.rst`), and the new layout from the current netlist has no result at this
+  commit.
+- The power-up sequence needs a second core reset, because no reset may clear the register port's pending
+  repeat. Only the four-state reset check tests it: the bench's runs start every register at 0, and with random
+  starting values they pass without the second reset too (`runs/register_port_2.rst`).
+- Where `reg_ack` rises on the same `reg_clk` edge on which the port reset acts, which is after `reg_rst_n`
+  has fallen, the outcome depends on which synchronizer resolves first. The interface guide counts that access
+  as abandoned, and the simulation shows one order only.
+- The integration notes' figures are release 1.1's (`final_a_21`, `final_b_19`), and the ECO build's are not
+  entered there.
+- Hold margins are thin: +5.1 ps (A) and +5.0 ps (B) at FF in the ECO build, the final stage's own margin, and
+  +5.1 ps on revision B at TT, where the flow does not repair hold (it repairs at SS and FF).
 - The detailed router does not repeat exactly: from the same placement and tree, revision A's route read
   -26.1 ps in `runs/signoff_13.rst` against -22.2 ps in `runs/signoff_9.rst`.
 - The timing models are written by `write_timing_model` without the on-chip variation derates, and with the
@@ -121,8 +135,9 @@ The build history up to the clean build is in `runs/history.rst`.
 ## RTL freeze
 
 The RTL is frozen at commit 4a33c58. After it, an RTL change needs a reason from a report, a review or a
-failing test, written in its commit message and in `runs/`. The one change since is the register port's
-handling of a core reset (f501735, `runs/register_port_1.rst`).
+failing test, written in its commit message and in `runs/`. The changes since are the register port's handling
+of a core reset (f501735, `runs/register_port_1.rst`) and of a port reset inside a core reset (16e5995,
+`runs/register_port_2.rst`).
 
 ## Tools
 
