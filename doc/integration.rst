@@ -7,15 +7,14 @@ and gives the neighbouring channel a strip along its east edge. You place 80 ins
 slot, with the DFI pins facing the PHY (south), the fabric pins facing the fabric (north) and the scheduler pins
 facing the channel's scheduler (west).
 
-The figures in these notes come from a clean build of both revisions from an empty build folder, described in
-the run records "Both revisions laid out again for the register port repair" and "Revision B's clock insertion,
-closed in the final stage". It replaces the release build, because the register port changed: a register write
-could be lost across a core reset, and the RTL is fixed. Its final databases are the runs ``final_a_21`` and
-``final_b_19``, their views ``views_a_10`` and ``views_b_9``, and their sign-off runs ``signoff_a_19`` and
-``signoff_b_16``, which read SIGNOFF PASS. Every figure that can be read from a final database or its views is
-printed by the probe ``flow/probes/integration_figures.tcl`` or by the Liberty check (see `Figures`_), and each
-table names the run it was read from. The RTL has changed since in the register port, by one gate and a longer
-power-up sequence (see `Resets and the scheduler`_), and the figures of its layout are not entered here yet.
+The figures in these notes come from a new layout of both revisions from the current netlist, made in a fresh
+clone with an empty build folder and described in the run record "New layout of the repaired register port". It
+replaces release 1.1's build, because the register port changed again. A write acknowledged during a core reset
+was lost when ``reg_rst_n`` followed before the core reset ended, and the RTL is fixed. This build's final
+databases are the runs ``final_a_24`` and ``final_b_22``, their views ``views_a_13`` and ``views_b_12``, and
+their sign-off runs ``signoff_a_22`` and ``signoff_b_19``, which read SIGNOFF PASS. Every figure that can be
+read from a final database or its views is printed by the probe ``flow/probes/integration_figures.tcl`` or by
+the Liberty check (see `Figures`_), and each table names the run it was read from.
 
 Placement
 ---------
@@ -27,7 +26,7 @@ Both revisions have their origin at the southwest corner and the same height. Wh
 place of revision A at the same origin, the north, south and west pins and ``clk`` fall on the same points, and
 the east 13.824 um of revision A's slot is free for the neighbouring channel.
 
-.. list-table:: Outline (probe on ``final_a_21`` and ``final_b_19``)
+.. list-table:: Outline (probe on ``final_a_24`` and ``final_b_22``)
    :header-rows: 1
 
    * - Figure
@@ -72,7 +71,7 @@ tracks only with its origin 0.024 um off the grid that serves R0. No run has che
 Pins
 ~~~~
 
-.. list-table:: Pins by edge (probe on ``final_a_21`` and ``final_b_19``)
+.. list-table:: Pins by edge (probe on ``final_a_24`` and ``final_b_22``)
    :header-rows: 1
 
    * - Edge
@@ -121,7 +120,7 @@ Block grid
 The block's supply pins are its M7 straps. They run north over the core and alternate between ``VSS`` and
 ``VDD`` every 5.4 um, so each net has one strap every 10.8 um. Nothing of the block lies above M7.
 
-.. list-table:: M7 straps (probe on ``final_a_21`` and ``final_b_19``)
+.. list-table:: M7 straps (probe on ``final_a_24`` and ``final_b_22``)
    :header-rows: 1
 
    * - Figure
@@ -150,7 +149,7 @@ You feed the block from M8 straps that run east to west over it, with a via at e
 strap of the same net. The static IR analysis placed its sources at exactly these crossings
 (``flow/scripts/power_sources.tcl``, ``signoff/power_sources_a.toml`` and ``signoff/power_sources_b.toml``).
 
-.. list-table:: M8 straps that the IR analysis assumed (probe on ``final_a_21`` and ``final_b_19``)
+.. list-table:: M8 straps that the IR analysis assumed (probe on ``final_a_24`` and ``final_b_22``)
    :header-rows: 1
 
    * - Net
@@ -197,17 +196,17 @@ power to the macro models' own (``[power] macro_mw`` of the limits).
    :header-rows: 1
 
    * - Figure
-     - Revision A (``signoff_a_19``)
-     - Revision B (``signoff_b_16``)
+     - Revision A (``signoff_a_22``)
+     - Revision B (``signoff_b_19``)
    * - Block power
-     - 173.5 mW
-     - 173.7 mW
+     - 172.7 mW
+     - 173.9 mW
    * - Macro power within it
      - 121.2 mW
      - 121.2 mW
    * - ``VSS`` drop
-     - 2.62% (18.4 mV)
-     - 2.74% (19.2 mV)
+     - 2.62% (18.3 mV)
+     - 2.73% (19.1 mV)
    * - ``VDD`` drop
      - 2.23%
      - 2.49%
@@ -228,8 +227,8 @@ to the centre of the registers, and the tree is balanced from there. ``reg_clk``
 enters on the east edge on M4 (y 22.272 um in revision A, 87.264 um in revision B) and has its own small tree
 beside the register port.
 
-.. list-table:: ``clk`` insertion delay from a zero-slew edge at the pin (probe on ``final_a_21`` and
-   ``final_b_19`` with ``views_a_10`` and ``views_b_9``)
+.. list-table:: ``clk`` insertion delay from a zero-slew edge at the pin (probe on ``final_a_24`` and
+   ``final_b_22`` with ``views_a_13`` and ``views_b_12``)
    :header-rows: 1
 
    * - Corner
@@ -238,26 +237,26 @@ beside the register port.
      - Revision B, all sinks
      - Revision B, mean of the registers
    * - SS
-     - 264.9 to 324.9 ps
-     - 299.8 ps
-     - 268.8 to 329.8 ps
-     - 300.8 ps
+     - 268.9 to 326.3 ps
+     - 298.5 ps
+     - 266.1 to 325.2 ps
+     - 297.5 ps
    * - TT
-     - 209.4 to 261.7 ps
-     - 234.5 ps
-     - 207.2 to 264.3 ps
-     - 235.6 ps
+     - 207.8 to 257.8 ps
+     - 232.2 ps
+     - 212.3 to 262.3 ps
+     - 232.3 ps
    * - FF
-     - 177.4 to 232.5 ps
-     - 199.8 ps
-     - 173.2 to 231.1 ps
-     - 200.8 ps
+     - 175.3 to 221.8 ps
+     - 196.9 ps
+     - 176.6 to 230.4 ps
+     - 197.5 ps
 
 The sinks are the 18,391 registers and the 26 SRAM clock pins. Each arrival is taken midway between the early
-and the late path. ``reg_clk`` reaches its 58 registers after 97.7 to 105.8 ps at SS in revision A and 92.9 to
-127.1 ps in revision B. The specification's cap of 350 ps at SS is judged with ``clk`` driven from a
-``BUFx2_ASAP7_75t_R``, which adds about 13 ps at SS. On the same databases ``tests/tree_check.tcl`` read 278.1
-to 338.0 ps (A) and 282.0 to 342.9 ps (B) in ``make checks`` of this build, within the cap.
+and the late path. ``reg_clk`` reaches its 58 registers after 100.6 to 104.5 ps at SS in revision A and 93.0 to
+100.6 ps in revision B. The specification's cap of 350 ps at SS is judged with ``clk`` driven from a
+``BUFx2_ASAP7_75t_R``, which adds about 13 ps at SS. On the same databases ``tests/tree_check.tcl`` read 282.0
+to 339.4 ps (A) and 279.3 to 338.3 ps (B) in ``make checks`` of this build, within the cap.
 
 Timing model and your tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,42 +265,42 @@ The timing model describes the block from its ``clk`` pin. Its clock-to-output a
 include the block's own insertion delay, and its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 ``clk`` state that delay.
 
-.. list-table:: Timing model at SS, ``clk`` arcs (probe on ``views_a_10`` and ``views_b_9``)
+.. list-table:: Timing model at SS, ``clk`` arcs (probe on ``views_a_13`` and ``views_b_12``)
    :header-rows: 1
 
    * - Arc
      - Revision A
      - Revision B
    * - Clock tree path on ``clk``, rising, min and max
-     - 258.3 and 333.1 ps
-     - 262.1 and 332.9 ps
+     - 261.4 and 333.8 ps
+     - 259.0 and 333.7 ps
    * - Setup of the ``dfi_*`` inputs
-     - -167.2 to -24.3 ps
-     - -157.6 to -31.9 ps
+     - -159.9 to -35.9 ps
+     - -150.6 to -47.0 ps
    * - Hold of the ``dfi_*`` inputs
-     - 118.3 to 208.4 ps
-     - 148.0 to 223.0 ps
+     - 143.5 to 205.8 ps
+     - 111.7 to 217.7 ps
    * - Clock to ``dfi_*`` outputs at 5 fF
-     - 432.1 to 516.2 ps
-     - 426.1 to 521.2 ps
+     - 408.7 to 491.5 ps
+     - 410.8 to 568.9 ps
    * - Clock to ``fab_*`` outputs at 5 fF
-     - 431.6 to 614.4 ps
-     - 425.9 to 609.1 ps
+     - 430.5 to 589.5 ps
+     - 433.1 to 616.6 ps
    * - Clock to ``sch_*`` outputs at 5 fF
-     - 432.9 to 614.1 ps
-     - 434.7 to 606.6 ps
+     - 451.6 to 646.5 ps
+     - 433.7 to 612.3 ps
 
 A negative setup and a hold of more than 100 ps show that the block's registers take each edge about 300 ps
-after its pin does. The clock tree path arcs at TT are 204.8 and 266.9 ps (A) and 202.9 and 267.3 ps (B), and at FF 173.7 and
-236.9 ps (A) and 169.9 and 233.7 ps (B).
+after its pin does. The clock tree path arcs at TT are 202.6 and 263.3 ps (A) and 207.7 and 267.6 ps (B), and
+at FF 171.4 and 226.1 ps (A) and 173.1 and 234.9 ps (B).
 
 Your timer times every port path correctly with these arcs, whatever your tree does. The port budgets below,
 however, hold only when your tree brings the edge to the block's ``clk`` pin earlier than to your own registers
-on the port paths, by the block's mean arrival (299.8 ps at SS in revision A). Treat the ``clk`` pin as a sink
+on the port paths, by the block's mean arrival (298.5 ps at SS in revision A). Treat the ``clk`` pin as a sink
 with that insertion delay. OpenROAD's ``clock_tree_synthesis`` does this from the model's clock tree path arcs
 unless you give ``-no_insertion_delay``. If you balance the ``clk`` pin with your registers instead, every
 output loses about that much of its budget, and every input needs about its hold arc as extra delay, up to
-246.7 ps at SS in revision A (on a ``sch_*`` input).
+222.1 ps at SS in revision A (on a ``scan_in`` input).
 
 Port budgets
 ------------
@@ -309,8 +308,8 @@ Port budgets
 The block was closed to these external delays (``[[timing.port]]`` of ``signoff/penticton_ecc.limits.toml``
 and ``signoff/penticton_ecc_revb.limits.toml``, and ``flow/constraints/func.sdc``), and your paths must meet
 them. Each counts from the mean clock arrival at the block's registers. The resolved SDC of each corner names
-the register nearest that mean as the reference pin of every port delay (``u_pc0.log_syndrome[21]`` at
-299.8 ps at SS in revision A).
+the register nearest that mean as the reference pin of every port delay (``u_pc0.u_encoder.partial_data[43]``
+at 298.5 ps at SS in revision A).
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -371,22 +370,22 @@ capture, so you must not switch it while either clock runs.
 
 The timing model was written without a driving cell, so that your driver applies in its place. Hold at the
 inputs was repaired for a zero-slew edge. Timed flat in the views' own SDC at FF, every data and scan input
-meets hold by at least 7.70 ps in ``views_a_10`` and 7.23 ps in ``views_b_9``. Sign-off, with its
-``BUFx2_ASAP7_75t_R`` drivers, found every hold path met by at least 5.0 ps (``signoff_a_19``) and
-4.6 ps (``signoff_b_16``). The margin is thin, so time hold at the block's inputs with your real drivers.
+meets hold by at least 7.30 ps in ``views_a_13`` and 9.02 ps in ``views_b_12``. Sign-off, with its
+``BUFx2_ASAP7_75t_R`` drivers, found every hold path met by at least 5.3 ps (``signoff_a_22``) and
+5.1 ps (``signoff_b_19``). The margin is thin, so time hold at the block's inputs with your real drivers.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Liberty check (``tests/liberty_check.sh``, part of ``make checks``) times each final database flat at SS
 and FF with the views' SPEF and resolved SDC. It then times each corner's model alone under the same budgets,
-uncertainty and 5 fF load, and compares the worst slacks. On ``views_a_10`` and ``views_b_9`` the model reads
+uncertainty and 5 fF load, and compares the worst slacks. On ``views_a_13`` and ``views_b_12`` the model reads
 more slack than flat timing on every figure, and the check explains each difference, because the model
 without derates and unloaded agrees with flat timing without derates within 0.001 ps. ``test_mode`` is a
 constant and has no arc to judge.
 ``make handoff-checks`` repeats the check on the hand-off folders and compares the flat slacks with sign-off's.
 
-.. list-table:: Model slack minus flat slack (Liberty check on ``views_a_10`` and ``views_b_9``)
+.. list-table:: Model slack minus flat slack (Liberty check on ``views_a_13`` and ``views_b_12``)
    :header-rows: 1
 
    * - Figure
@@ -394,30 +393,30 @@ constant and has no arc to judge.
      - FF, revisions A and B
      - What you do
    * - Input setup
-     - 25.6 and 17.0 ps
+     - 17.4 and 26.2 ps
      - 11.4 and 11.7 ps
      - Hold your paths to the budgets above, not to the model's slack
    * - Input hold
-     - 18.8 and 10.3 ps
-     - 7.0 and 6.7 ps
+     - 13.7 and 17.1 ps
+     - 8.6 and 4.3 ps
      - Time it flat, or add the difference to your hold requirement at the pin
    * - Output setup
-     - 15.9 and 15.6 ps
-     - 11.5 and 11.7 ps
+     - 16.9 and 17.4 ps
+     - 11.3 and 11.6 ps
      - Hold your paths to the budgets above, with only your own load on the pin
    * - Output hold
-     - 35.3 and 49.3 ps
-     - 20.3 and 27.6 ps
+     - 49.1 and 49.0 ps
+     - 27.7 and 27.4 ps
      - Time it flat, or take the difference off the model's slack
 
 The differences have these causes:
 
 - ``write_timing_model`` sets the derates aside while it writes the arcs, so the models carry no on-chip
-  variation. Input setup and hold therefore read optimistic by the amounts in the table, 10.3 to 25.6 ps at SS
-  and 6.7 to 11.7 ps at FF.
+  variation. Input setup and hold therefore read optimistic by the amounts in the table, 13.7 to 26.2 ps at SS
+  and 4.3 to 11.7 ps at FF.
 - The views were written with the constraints' 5 fF output load still set. Each clock-to-output arc already
   holds the delay into that load, and the load that your timer puts on the pin adds to it. On the worst paths
-  this makes an output 11.9 to 14.1 ps later at SS and 6.2 to 6.6 ps later at FF than the block drives it. The
+  this makes an output 12.0 to 14.8 ps later at SS and 6.3 to 6.7 ps later at FF than the block drives it. The
   clock-to-output figures at 5 fF in `Timing model and your tree`_ count the load twice in this way.
 - The clock-to-output arcs carry the late delay only, so output hold is timed from the late arrival. That is
   part of the output hold difference in the table, together with the missing derates and the load counted twice.
@@ -478,7 +477,7 @@ The design has full scan in 16 chains, stitched after placement in bands from so
 starts and ends near the west pins. Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``reg_clk``
 registers. The three flip-flops of each reset synchronizer are on no chain.
 
-.. list-table:: Scan chains (probe on ``final_a_21`` and ``final_b_19``, the same in both revisions)
+.. list-table:: Scan chains (probe on ``final_a_24`` and ``final_b_22``, the same in both revisions)
    :header-rows: 1
 
    * - Chain
@@ -514,7 +513,7 @@ Routing over the block
 The block holds shapes up to M7 and none above. Its signal wires, supply straps and supply pins reach M7, and
 its cells and macros reach M4. The abstract blocks M1 to M7 over the whole outline.
 
-.. list-table:: Layers (probe on ``final_a_21`` and ``final_b_19`` and their abstracts)
+.. list-table:: Layers (probe on ``final_a_24`` and ``final_b_22`` and their abstracts)
    :header-rows: 1
 
    * - Figure
@@ -524,8 +523,8 @@ its cells and macros reach M4. The abstract blocks M1 to M7 over the whole outli
      - M7
      - M7
    * - Signal nets with wires on M7
-     - 413
-     - 564
+     - 388
+     - 488
    * - Routing layers free of the block's shapes
      - M8, M9, Pad
      - M8, M9, Pad
@@ -643,8 +642,8 @@ own, because with several corners loaded the fast corner takes slow delays.
    done
 
 The probe stops with an error on a missing file, an unparsed section or a chain that it cannot trace. It was run
-on ``final_a_21`` and ``final_b_19`` with ``views_a_10`` and ``views_b_9``. The power and drop figures come from
-sign-off (``signoff_a_19``, ``signoff_b_16``) and are not printed by the probe. The flat and model slacks,
+on ``final_a_24`` and ``final_b_22`` with ``views_a_13`` and ``views_b_12``. The power and drop figures come
+from sign-off (``signoff_a_22``, ``signoff_b_19``) and are not printed by the probe. The flat and model slacks,
 the input hold at FF in `Port budgets`_ included, come from the Liberty check of ``make checks`` on the same
 views. Every figure was read from ``build/<level>/`` and its views, where both revisions carry the name
 ``penticton_ecc``. The hand-off files are made from these files, with only the design's name changed in

@@ -1,31 +1,31 @@
 name,figure,value
 penticton_ecc,bench_read_gbps,281.6
 penticton_ecc,bench_write_gbps,281.6
-penticton_ecc,cell_area_um2,15521.4
+penticton_ecc,cell_area_um2,15475.6
 penticton_ecc,core_area_um2,37205.4
 penticton_ecc,die_area_um2,38983.9
 penticton_ecc,excepted_endpoints,3142
 penticton_ecc,exceptions,15
-penticton_ecc,hold_slack_ns,0.005001
+penticton_ecc,hold_slack_ns,0.005281
 penticton_ecc,max_delays_ns,0.909
 penticton_ecc,period_ns,0.909
-penticton_ecc,power_mw,173.492
-penticton_ecc,setup_slack_ns,0.017013
-penticton_ecc,synth_cells,86663
+penticton_ecc,power_mw,172.667
+penticton_ecc,setup_slack_ns,0.016856
+penticton_ecc,synth_cells,86887
 penticton_ecc,timed_endpoints,97544
-penticton_ecc,wire_length_um,723329
+penticton_ecc,wire_length_um,724388
 penticton_ecc_revb,bench_read_gbps,281.6
 penticton_ecc_revb,bench_write_gbps,281.6
-penticton_ecc_revb,cell_area_um2,15584.5
+penticton_ecc_revb,cell_area_um2,15629.3
 penticton_ecc_revb,core_area_um2,35294.3
 penticton_ecc_revb,die_area_um2,37013.1
 penticton_ecc_revb,excepted_endpoints,3142
 penticton_ecc_revb,exceptions,15
-penticton_ecc_revb,hold_slack_ns,0.004648
+penticton_ecc_revb,hold_slack_ns,0.005118
 penticton_ecc_revb,max_delays_ns,0.909
 penticton_ecc_revb,period_ns,0.909
-penticton_ecc_revb,power_mw,173.744
-penticton_ecc_revb,setup_slack_ns,0.015119
-penticton_ecc_revb,synth_cells,86663
+penticton_ecc_revb,power_mw,173.908
+penticton_ecc_revb,setup_slack_ns,0.015701
+penticton_ecc_revb,synth_cells,86887
 penticton_ecc_revb,timed_endpoints,97544
-penticton_ecc_revb,wire_length_um,732242
+penticton_ecc_revb,wire_length_um,736817

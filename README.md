@@ -9,7 +9,7 @@ ASAP7 with 16 SRAM macros and is delivered in two outlines, revision A (`pentict
 
 ![Revision A routed](doc/images/routed_a.png)
 
-Revision A routed (`final_a_21`, release 1.1's build of `runs/signoff_15.rst`), without the grid and the fillers, as `make images` reduces it. Revision B's
+Revision A routed (`final_a_24`, the build of `runs/signoff_17.rst`), without the grid and the fillers, as `make images` reduces it. Revision B's
 picture is `doc/images/routed_b.png`. The chip team's guide is `doc/integration.rst`.
 
 ## Current build
@@ -17,48 +17,45 @@ picture is `doc/images/routed_b.png`. The chip team's guide is `doc/integration.
 Release 1.1 lost a register write that a core reset met after the `clk` side had carried it out, when
 `reg_ack` rose during the core reset and `reg_rst_n` followed before the core reset ended. The RTL is fixed at
 16e5995 (`runs/register_port_2.rst`), which adds one gate and a second core reset to the power-up sequence
-(interface guide, section Clocks and resets). The design is not signed off at this RTL yet.
+(interface guide, section Clocks and resets). Both revisions were laid out anew from this netlist by the whole
+flow at 2924388, in a fresh clone with an empty build folder (`runs/signoff_17.rst`). Both levels read
+**SIGNOFF PASS** (`signoff_a_22`, `signoff_b_19`, 28 checks each), and every own check in `make checks`
+passes, so the design is signed off. No hand-off or release run was made on this build.
 
-An ECO of the gate on release 1.1's slew-stage databases (24b9ec8, decc8cd) passes 27 of the 28 sign-off checks
-on both levels (`signoff_a_21`, `signoff_b_18`) and every own check in `make checks`. It fails `equiv`, whose
-proof leaves 23 (A) and 26 (B) registers of the encoders undecided, since the layout keeps release 1.1's mapping
-of the encoders' parity trees and the current synthesis maps them differently (`runs/signoff_16.rst`). The
-flow is back to the whole flow at 2924388, and a new layout of both revisions from the current netlist has no
-result at this commit. The ECO's scripts stay in `flow/eco/` and run at decc8cd.
+An ECO of the gate on release 1.1's slew-stage databases (24b9ec8, decc8cd) came first. It passed 27 of the 28
+sign-off checks on both levels but not `equiv`, whose proof left 23 (A) and 26 (B) encoder registers undecided,
+because the layout kept release 1.1's mapping of the encoders' parity trees (`runs/signoff_16.rst`). Its
+scripts stay in `flow/eco/`, outside the build and CI, and run at decc8cd.
 
-Release 1.1 (d9ccb6c, `runs/release_2.rst`) is the last build signed off on both levels, on the RTL before this
-fix. Release 1.0 (912afc6, `runs/release_1.rst`) carries the first register port fault as well. The floorplan
-sizes the die from the netlist's cell area, so both dies of release 1.1 are 0.432 um narrower than release
-1.0's and the north and south pins lie up to 0.384 um further west (`doc/integration.rst`).
+Release 1.1 (d9ccb6c, `runs/release_2.rst`) and release 1.0 (912afc6, `runs/release_1.rst`) were signed off on
+the RTL before this fix and carry register port faults, so this build supersedes them.
 
 ## Targets
 
-Every figure below comes from the port ECO build (decc8cd, `runs/signoff_16.rst`) and its own checks, recorded
-in `runs/runs.csv`. Its sign-off reads SIGNOFF FAIL on `equiv` alone, so these figures are not signed off; release
-1.1's signed-off figures are in `runs/signoff_15.rst`. Timing in the flow is at the slow corner for setup and at
-the slow and fast corners for hold; sign-off times every mode and corner.
+Every figure below comes from the build of `runs/signoff_17.rst` (2924388) and its own checks, recorded in
+`runs/runs.csv`. Timing in the flow is at the slow corner for setup and at the slow and fast corners for hold;
+sign-off times every mode and corner.
 
 | Target (the specification's) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Final netlist proved equal to the synthesized one (sign-off `equiv`) | not met: 23 encoder registers undecided | not met: 26 undecided | `signoff_a_21`; `signoff_b_18` |
-| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +15.2 ps, hold +5.1 ps (FF; +7.3 ps at TT, +10.0 ps at SS) | met: setup +16.1 ps, hold +5.0 ps (FF; +5.1 ps at TT, +5.0 ps at SS) | `signoff_a_21`; `signoff_b_18` |
-| Scan shift at 10 ns, `scan_en` timed | hold at least +5.1 ps, setup +43.7 ps (SS) | hold at least +5.0 ps, setup +59.1 ps (SS) | `signoff_a_21`; `signoff_b_18` |
-| Die area at most 39,100 um2 (A) and 37,150 um2 (B), goal `die_area_um2` | 38,983.9 um2, 273.5 x 142.6 um | 37,013.1 um2, 259.6 x 142.6 um | `signoff_a_21`; `signoff_b_18` |
-| Clock insertion delay at most 350 ps at SS | 278.8 to 339.4 ps | 282.5 to 343.2 ps | `tests/tree_check.tcl` on `final_a_23`, `final_b_21` |
-| Clock skew at most 80 ps | 60.6 ps | 60.6 ps | as above |
-| Port registers within 45 ps of the mean arrival | 17.9 ps | 30.3 ps | as above; sign-off `clocks` passes |
-| Starting utilization 44% (A), about 48% (B) | 43.9% at the floorplan, 44.7% placed, 50.5% final | 46.8%, 47.5%, 54.0% | `tests/floorplan_check.tcl` on release 1.1's placement, `tests/tree_check.tcl` |
-| SLVT at most 25% of cells | 2.4% of 111,639 cells | 2.5% of 112,067 cells | `tests/tree_check.tcl` |
-| Cells: at most 100,000 (the specification's ceiling), 150,000 allowed in the netlist | 86,887 after synthesis (sign-off's count); 107,726 placed | same netlist; 108,654 | `signoff_a_21`; `signoff_b_18` |
+| Core clock 0.909 ns at SS with 5% OCV and 25 ps setup uncertainty, every mode and corner | met: setup +16.9 ps, hold +5.3 ps (FF; +9.0 ps at TT, +12.1 ps at SS) | met: setup +15.7 ps, hold +5.1 ps (FF; +6.1 ps at TT, +6.4 ps at SS) | `signoff_a_22`; `signoff_b_19` |
+| Scan shift at 10 ns, `scan_en` timed | hold at least +5.3 ps, setup +36.3 ps (SS) | hold at least +5.1 ps, setup +60.1 ps (SS) | `signoff_a_22`; `signoff_b_19` |
+| Die area at most 39,100 um2 (A) and 37,150 um2 (B), goal `die_area_um2` | 38,983.9 um2, 273.5 x 142.6 um | 37,013.1 um2, 259.6 x 142.6 um | `signoff_a_22`; `signoff_b_19` |
+| Clock insertion delay at most 350 ps at SS | 282.0 to 339.4 ps | 279.3 to 338.3 ps | `tests/tree_check.tcl` on `final_a_24`, `final_b_22` |
+| Clock skew at most 80 ps | 57.4 ps | 59.0 ps | as above |
+| Port registers within 45 ps of the mean arrival | 21.6 ps | 22.8 ps | as above; sign-off `clocks` passes |
+| Starting utilization 44% (A), about 48% (B) | 44.0% at the floorplan, 44.7% placed, 50.4% final | 46.9%, 47.7%, 54.2% | `tests/floorplan_check.tcl`, `tests/tree_check.tcl` |
+| SLVT at most 25% of cells | 2.6% of 110,986 cells | 2.7% of 112,484 cells | `tests/tree_check.tcl` |
+| Cells: at most 100,000 (the specification's ceiling), 150,000 allowed in the netlist | 86,887 after synthesis (sign-off's count); 107,073 placed | same netlist; 109,071 | `signoff_a_22`; `signoff_b_19` |
 | Read and write throughput per pipe at least 281 Gb/s | 281.6 and 281.6 Gb/s | same RTL | sign-off `bench` |
 | Read latency at most 10 cycles to the return buffer | 8 cycles, 11 to the fabric port | same RTL | bench, every run |
-| Routing on M1 to M7 with no violation | sign-off `routing` passes | same | `signoff_a_21`; `signoff_b_18` |
-| Slew within Liberty's 320 ps | worst 300.0 ps (SS) | worst 299.7 ps (FF) | `signoff_a_21`; `signoff_b_18` |
-| Clock slew at most 60 ps | 39.3 ps | 36.4 ps | `signoff_a_21`; `signoff_b_18` |
-| Static IR drop within 3% per rail at TT | worst rail 2.62% (18.4 mV) | worst rail 2.74% (19.2 mV) | `signoff_a_21`; `signoff_b_18` |
-| DRC and LVS | sign-off `drc` and `lvs` pass | same | `signoff_a_21`; `signoff_b_18` |
-| Power at TT | 173.3 mW | 173.5 mW | `signoff_a_21`; `signoff_b_18` |
-| North, south and west pins and `clk` unchanged in revision B | identical (`tests/pin_compare.tcl` passes) | east pins respaced | `tests/pin_compare.tcl` on `final_a_23`, `final_b_21` |
+| Routing on M1 to M7 with no violation | sign-off `routing` passes | same | `signoff_a_22`; `signoff_b_19` |
+| Slew within Liberty's 320 ps | worst 297.8 ps (SS) | worst 310.7 ps (FF) | `signoff_a_22`; `signoff_b_19` |
+| Clock slew at most 60 ps | 32.4 ps | 39.1 ps | `signoff_a_22`; `signoff_b_19` |
+| Static IR drop within 3% per rail at TT | worst rail 2.62% (18.3 mV) | worst rail 2.73% (19.1 mV) | `signoff_a_22`; `signoff_b_19` |
+| DRC and LVS | sign-off `drc` and `lvs` pass | same | `signoff_a_22`; `signoff_b_19` |
+| Power at TT | 172.7 mW | 173.9 mW | `signoff_a_22`; `signoff_b_19` |
+| North, south and west pins and `clk` unchanged in revision B | identical (`tests/pin_compare.tcl` passes) | east pins respaced | `tests/pin_compare.tcl` on `final_a_24`, `final_b_22` |
 
 ## Closed
 
@@ -74,6 +71,8 @@ the slow and fast corners for hold; sign-off times every mode and corner.
   most 0.758 ns after `reg_ack`, inside the two cycles that the interface guide gives. Sign-off's `design`,
   `bench`, `coverage` and `mutants` pass on this RTL. The shift mode times `scan_en` at 10 ns, and sign-off's
   shift-mode hold and setup pass on both revisions.
+- Both revisions laid out anew for the second register port fix and signed off on both levels with every own
+  check passing (`runs/signoff_17.rst`).
 - Release 1.1: both revisions laid out again for the first register port fix, signed off on both levels with
   every own check passing (`runs/signoff_14.rst`, `runs/signoff_15.rst`). Revision B's clock insertion, 351.6 ps at first,
   is 342.9 ps after the final stage gave the LVT delay buffers and RVT clock gates on the latest paths their
@@ -94,19 +93,15 @@ The build history up to the clean build is in `runs/history.rst`.
 
 ## Open
 
-- The layout of the current RTL is not signed off. The port ECO build fails sign-off's `equiv` on undecided
-  encoder registers (`runs/signoff_16.rst`), and the new layout from the current netlist has no result at this
-  commit.
+- No hand-off (`make handoff`, `make handoff-checks`) and no `signoff run --release` were made on this build.
 - The power-up sequence needs a second core reset, because no reset may clear the register port's pending
   repeat. Only the four-state reset check tests it: the bench's runs start every register at 0, and with random
   starting values they pass without the second reset too (`runs/register_port_2.rst`).
 - Where `reg_ack` rises on the same `reg_clk` edge on which the port reset acts, which is after `reg_rst_n`
   has fallen, the outcome depends on which synchronizer resolves first. The interface guide counts that access
   as abandoned, and the simulation shows one order only.
-- The integration notes' figures are release 1.1's (`final_a_21`, `final_b_19`), and the ECO build's are not
-  entered there.
-- Hold margins are thin: +5.1 ps (A) and +5.0 ps (B) at FF in the ECO build, the final stage's own margin, and
-  +5.1 ps on revision B at TT, where the flow does not repair hold (it repairs at SS and FF).
+- Margins are thin: hold +5.3 ps (A) and +5.1 ps (B) at FF, the final stage's own margin, and worst data slew
+  310.7 ps on revision B at FF against 320 ps.
 - The detailed router does not repeat exactly: from the same placement and tree, revision A's route read
   -26.1 ps in `runs/signoff_13.rst` against -22.2 ps in `runs/signoff_9.rst`.
 - The timing models are written by `write_timing_model` without the on-chip variation derates, and with the
