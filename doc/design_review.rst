@@ -214,4 +214,5 @@ In the table, ``tb`` stands for ``tb/penticton_ecc_tb.sv`` with the named ``+tes
        core is reset a second time, since no reset may clear the repeat.
      - ``tb +test=core_reset`` (CTRL and MARK writes met by ``rst_n``, acknowledged during the core reset and
        followed by ``reg_rst_n``, the resets released in both orders)
-     - RTL fixed (``runs/register_port_2.rst``), and both revisions changed by an ECO on release 1.1.
+     - RTL fixed (``runs/register_port_2.rst``). Both revisions laid out anew and signed off
+       (``runs/signoff_17.rst``).
