@@ -1949,8 +1949,43 @@ module penticton_ecc_tb;
     wait_quiet(4000);
     check_all_registers();
 
+    // Every beat of this stream is uncorrectable and poisoned, so the beat that the core reset meets in cycle 7 is
+    // counted. Its count must not outlive the reset: the counters read only what comes after it.
+    $display("core_reset: a reset while uncorrectable beats arrive back to back");
+    retry_ready_percent[0] = 0;
+    reissue_enable[1] = 1'b0;
+    for (int pc = 0; pc < 2; pc++) begin
+      write_percent[pc] = 0;
+      issue_percent[pc] = 100;
+      fab_ready_percent[pc] = 100;
+      set_latency(pc, 24, 24);
+      for (int i = 0; i < 200; i++) void'(add_read(pc, double_error(-1), '0, INTENT_ANY, INTENT_CLEAN));
+    end
+    wait_uncorrectable_stream(16, 2000);
+    core_reset_pulse(6, 1'b0);
+    wait_link_open(400);
+    retry_ready_percent[0] = 100;
+    reissue_enable[1] = 1'b1;
+    wait_issued(20000);
+    wait_quiet(4000);
+    check_all_registers();
+
     test_reset_access();
     test_port_reset_in_core_reset();
+  endtask
+
+  // Wait until both PHY inputs have carried a beat on each of the last cycles given
+  // Called with no other read in flight, so every one of those beats is a read that this stream added.
+  task automatic wait_uncorrectable_stream(input int length, input int limit);
+    int streak = 0;
+    int waited = 0;
+    while (streak < length && waited < limit) begin
+      @(posedge clk);
+      streak = (dfi_rddata_valid == 2'b11) ? streak + 1 : 0;
+      waited++;
+    end
+    if (streak < length) fail($sformatf("bench: no %0d back-to-back PHY beats on both pseudo-channels in %0d cycles", length, limit));
+    else $display("core_reset: %0d back-to-back uncorrectable beats on both pseudo-channels at cycle %0d", streak, cycle);
   endtask
 
   // Access abandoned by reg_rst_n after the given reg_clk cycles
