@@ -20,9 +20,15 @@ Release 1.1 lost a register write that a core reset met after the `clk` side had
 (interface guide, section Clocks and resets). Both revisions were laid out anew from this netlist by the whole
 flow at 2924388, in a fresh clone with an empty build folder (`runs/signoff_17.rst`). Both levels read
 **SIGNOFF PASS** (`signoff_a_22`, `signoff_b_19`, 28 checks each), and every own check in `make checks`
-passes, so the design is signed off. No hand-off or release run was made on this build. The bench gained a
-core reset in a stream of uncorrectable beats after that build (`runs/counter_reset_1.rst`); sign-off's
-`lock`, `design`, `bench`, `coverage` and `mutants` pass with it (`bench_signoff_3`).
+passes, so that build is signed off. No hand-off or release run was made on it.
+
+The bench gained a core reset in a stream of uncorrectable beats after that build (cbcc769,
+`runs/counter_reset_1.rst`). Its layouts were no longer on the machine, so both revisions were built again at
+cbcc769 from the same flow inputs and signed off with the new bench (`runs/signoff_18.rst`). Sign-off's
+`bench`, `coverage`, `mutants` and `gatesim` pass on both, and so does every own check, but the rebuild is not
+signed off: revision A fails `routing` and `drc` on one M4 end-of-line spacing fault that its slew stage's
+reroute made, and revision B fails `record` with 2.7% more wire than `signoff_b_19`. The committed flow does
+not rebuild the signed-off layouts exactly (see Open).
 
 An ECO of the gate on release 1.1's slew-stage databases (24b9ec8, decc8cd) came first. It passed 27 of the 28
 sign-off checks on both levels but not `equiv`, whose proof left 23 (A) and 26 (B) encoder registers undecided,
@@ -76,7 +82,8 @@ sign-off times every mode and corner.
 - A core reset clears the uncorrectable count of a beat that it meets in the pipe. The `core_reset` run resets
   the core while uncorrectable beats arrive back to back on both pseudo-channels and then compares every
   counter with the model. With the reset of that count removed in a copy of the RTL, the run fails on both
-  pseudo-channels, where the earlier bench passed all twelve runs (`runs/counter_reset_1.rst`).
+  pseudo-channels, where the earlier bench passed all twelve runs (`runs/counter_reset_1.rst`). Sign-off's
+  `gatesim` passes the new bench on both revisions' netlists (`runs/signoff_18.rst`).
 - Both revisions laid out anew for the second register port fix and signed off on both levels with every own
   check passing (`runs/signoff_17.rst`).
 - Release 1.1: both revisions laid out again for the first register port fix, signed off on both levels with
@@ -99,6 +106,11 @@ The build history up to the clean build is in `runs/history.rst`.
 
 ## Open
 
+- The committed flow did not rebuild the signed-off layouts (`runs/signoff_18.rst`, at cbcc769, same flow
+  inputs as 2924388). Revision A's slew stage left one M4 end-of-line spacing fault at (216.0, 2.3) um, which
+  its own `detailed_route` did not report, so sign-off's `routing` and `drc` fail (`signoff_a_23`). Revision
+  B's wire length came out at 756,721 um against the recorded 736,817 um, so `record` fails (`signoff_b_20`).
+  The flow runs no fresh router check after a reroute, and neither failure has been repaired.
 - No hand-off (`make handoff`, `make handoff-checks`) and no `signoff run --release` were made on this build.
 - The power-up sequence needs a second core reset, because no reset may clear the register port's pending
   repeat. Only the four-state reset check tests it: the bench's runs start every register at 0, and with random
