@@ -30,10 +30,10 @@ The new test
 ------------
 
 ``test_core_reset`` gained a section after the reset in test mode. Both pseudo-channels read 200 double errors
-each at a fixed PHY latency of 24 cycles, with every read issued at once and the fabric always ready, and no
+each at a fixed PHY latency of 24 cycles, with a read offered in every cycle, the fabric always ready and no
 writes. The retry link of pc0 is held and pc1 does not reissue, as in the run's first section, so no clean
-reissue enters the stream and every beat in the pipe is uncorrectable, first issue or not, and so poisoned
-(specification, section Poison and retry). The new task ``wait_uncorrectable_stream`` waits until both PHY inputs have
+reissue enters the stream and every beat in the pipe is an uncorrectable first issue, returned poisoned with
+class 4 while a slot is free and class 5 after (specification, section Poison and retry). The new task ``wait_uncorrectable_stream`` waits until both PHY inputs have
 carried a beat on 16 cycles in a row, which it requires within 2,000 cycles, and ``rst_n`` then falls for 6
 cycles. A beat reaches the return buffer 8 cycles after the PHY gives it, and the reset takes three ``clk``
 edges through its synchronizer (specification, section Resets), so stage 6 holds a beat of the stream when the
