@@ -14,7 +14,7 @@ define run_backend_stage
 	@echo "Revision $(1): $(2)"
 	@$(call openroad_run,$(1)) flow/scripts/$(2).tcl > $(BUILD_DIR)/$(level_$(1))/logs/$(3).log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(level_$(1))/logs/$(3).log; exit 1; }
-	@grep -E "^(Wrote|Tree|Clock|Balancing|Inserted|Swapped|After|Global route|Routed|Renamed|ECO|Slew|Every|Trunk)" \
+	@grep -E "^(Wrote|Tree|Clock|Balancing|Inserted|Swapped|After|Global route|Routed|Routing check|Renamed|ECO|Slew|Every|Trunk)" \
 	  $(BUILD_DIR)/$(level_$(1))/logs/$(3).log || true
 endef
 
@@ -30,17 +30,18 @@ $(BUILD_DIR)/$(level_$(1))/5_1_global_route.odb: $(call checksums,$(BUILD_DIR)/$
 	$(call run_backend_stage,$(1),grt,5_1_global_route)
 
 $(BUILD_DIR)/$(level_$(1))/5_route.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_1_global_route.odb \
-  flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/route.tcl)
+  flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/route.tcl \
+  flow/scripts/route_check.tcl)
 	$(call run_backend_stage,$(1),route,5_route)
 
 $(BUILD_DIR)/$(level_$(1))/5_2_eco.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_route.odb \
   flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/timing.tcl flow/scripts/eco.tcl \
-  flow/scripts/split.tcl flow/scripts/net_names.tcl)
+  flow/scripts/split.tcl flow/scripts/net_names.tcl flow/scripts/route_check.tcl)
 	$(call run_backend_stage,$(1),eco,5_2_eco)
 
 $(BUILD_DIR)/$(level_$(1))/5_3_slew.odb: $(call checksums,$(BUILD_DIR)/$(level_$(1))/5_2_eco.odb \
   flow/constraints/func.sdc flow/revision_$(1).tcl flow/scripts/setup.tcl flow/scripts/timing.tcl \
-  flow/scripts/eco_slew.tcl flow/scripts/split.tcl flow/scripts/undriven_hold.tcl)
+  flow/scripts/eco_slew.tcl flow/scripts/split.tcl flow/scripts/undriven_hold.tcl flow/scripts/route_check.tcl)
 	$(call run_backend_stage,$(1),eco_slew,5_3_slew)
 
 $(BUILD_DIR)/$(level_$(1))/6_final.odb $(BUILD_DIR)/$(level_$(1))/6_final.def $(BUILD_DIR)/$(level_$(1))/6_final.gds &: \

@@ -439,6 +439,10 @@ proc electrical_violations {} {
 set violations [route_detail $results]
 puts "ECO routed: $violations violations"
 
+# Check the routing afresh and repair what the check finds (flow/scripts/route_check.tcl)
+source flow/scripts/route_check.tcl
+check_routing "ECO" $results/5_2_eco 3 {-save_guide_updates -verbose 1 -droute_end_iter 30}
+
 # Save the database before extraction
 # Extraction in this session drops the router's patches from the wires (see the SPEF copy above), so the
 # database is written first. A slew round in this session, tried in eco_a_6 and eco_b_6, extracted, repaired,

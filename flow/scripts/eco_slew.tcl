@@ -214,6 +214,10 @@ while {[gets $report line] >= 0} {
 }
 close $report
 puts "Slew round routed: $violations violations"
+
+# Check the routing afresh and repair what the check finds (flow/scripts/route_check.tcl)
+source flow/scripts/route_check.tcl
+check_routing "Slew round" $results/5_3_slew 3 {-save_guide_updates -verbose 1 -droute_end_iter 30}
 write_db $results/5_3_slew.odb
 puts "Wrote $results/5_3_slew.odb"
 

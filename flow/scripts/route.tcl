@@ -34,6 +34,10 @@ while {[gets $report line] >= 0} {
 close $report
 puts "Routed: $violations violations"
 
+# Check the routing afresh and repair what the check finds (flow/scripts/route_check.tcl)
+source flow/scripts/route_check.tcl
+check_routing "Route" $results/5_route 3 {-save_guide_updates -verbose 1 -droute_end_iter 30}
+
 # Save the routing before extraction
 # Extraction drops the router's patches, so the database is written first.
 write_db $results/5_route.odb
