@@ -1336,6 +1336,18 @@ module penticton_ecc_tb;
     void'(add_read(pc, first, persistent, INTENT_RETRY, intent_reissue));
   endfunction
 
+  // A read whose first issue has three bad pins, one of them the given pin, and whose reissue has only that pin wrong,
+  // with the same value: the first issue returns class 4 and keeps a slot, and the reissue finds the pin persistent
+  function automatic void add_persistent_stream_read(int pc, int pin);
+    beat_t persistent;
+    beat_t first;
+    do begin
+      persistent = pin_error(pin, random_symbol());
+      first = persistent ^ double_error(pin);
+    end while (!uncorrectable(first, -1));
+    void'(add_read(pc, first, persistent, INTENT_RETRY, INTENT_PIN));
+  endfunction
+
   task automatic test_mark();
     int marks [2] = '{5, 33};
     $display("mark: marks set through MARK, clean traffic must not be poisoned");
@@ -1961,7 +1973,7 @@ module penticton_ecc_tb;
       set_latency(pc, 24, 24);
       for (int i = 0; i < 200; i++) void'(add_read(pc, double_error(-1), '0, INTENT_ANY, INTENT_CLEAN));
     end
-    wait_uncorrectable_stream(16, 2000);
+    wait_beat_stream("uncorrectable beats", 16, 2000);
     core_reset_pulse(6, 1'b0);
     wait_link_open(400);
     retry_ready_percent[0] = 100;
@@ -1970,13 +1982,47 @@ module penticton_ecc_tb;
     wait_quiet(4000);
     check_all_registers();
 
+    // Every beat of this stream is a reissue that finds a persistent pin, so the beat that the core reset meets in
+    // cycle 7 is counted as one. No reissue after the reset holds a slot, so PERSISTENT must then read 0. Automatic
+    // marking is off, so that every first issue stays uncorrectable.
+    $display("core_reset: a reset while reissues that find a persistent pin arrive back to back");
+    write_ctrl(32'h0000_0033);
+    for (int pc = 0; pc < 2; pc++) begin
+      write_percent[pc] = 0;
+      issue_percent[pc] = 100;
+      fab_ready_percent[pc] = 100;
+      retry_ready_percent[pc] = 100;
+      reissue_enable[pc] = 1'b0;
+      reissue_delay_max[pc] = 0;
+      set_latency(pc, 24, 24);
+      for (int i = 0; i < 40; i++) add_persistent_stream_read(pc, 8 + 17 * pc);
+    end
+    wait_reissues_held(40, 4000);
+    for (int pc = 0; pc < 2; pc++) reissue_enable[pc] = 1'b1;
+    wait_beat_stream("reissues that find a persistent pin", 16, 2000);
+    core_reset_pulse(6, 1'b0);
+    wait_link_open(400);
+    wait_quiet(4000);
+    check_all_registers();
+
+    // Every beat of this stream arrives with no read outstanding, so the beat that the core reset meets in cycle 1 is
+    // counted as dropped. The stream's last beat arrives 8 cycles after rst_n falls, while the internal reset still
+    // holds, so no beat falls in the cycles where the model takes a count as uncertain, and DROPPED must read 0.
+    $display("core_reset: a reset while beats that no read asked for arrive back to back");
+    for (int pc = 0; pc < 2; pc++) add_spurious_beats(pc, 24, cycle + 8);
+    wait_beat_stream("beats with no read outstanding", 16, 200);
+    core_reset_pulse(12, 1'b0);
+    wait_link_open(400);
+    wait_quiet(4000);
+    check_all_registers();
+
     test_reset_access();
     test_port_reset_in_core_reset();
   endtask
 
   // Wait until both PHY inputs have carried a beat on each of the last cycles given
-  // Called with no other read in flight, so every one of those beats is a read that this stream added.
-  task automatic wait_uncorrectable_stream(input int length, input int limit);
+  // Called with no other read in flight, so every one of those beats belongs to the stream named.
+  task automatic wait_beat_stream(input string stream, input int length, input int limit);
     int streak = 0;
     int waited = 0;
     while (streak < length && waited < limit) begin
@@ -1985,7 +2031,19 @@ module penticton_ecc_tb;
       waited++;
     end
     if (streak < length) fail($sformatf("bench: no %0d back-to-back PHY beats on both pseudo-channels in %0d cycles", length, limit));
-    else $display("core_reset: %0d back-to-back uncorrectable beats on both pseudo-channels at cycle %0d", streak, cycle);
+    else $display("core_reset: %0d back-to-back %s on both pseudo-channels at cycle %0d", streak, stream, cycle);
+  endtask
+
+  // Wait until every read has returned and the given number of reissues waits on each pseudo-channel
+  task automatic wait_reissues_held(input int count, input int limit);
+    int waited = 0;
+    while (!(reissue_queue[0].size() == count && reissue_queue[1].size() == count && channel_quiet(0) &&
+             channel_quiet(1)) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("bench: %0d reissues expected on each pseudo-channel, %0d and %0d held", count,
+                                        reissue_queue[0].size(), reissue_queue[1].size()));
   endtask
 
   // Access abandoned by reg_rst_n after the given reg_clk cycles
