@@ -1120,8 +1120,10 @@ read latency. You select a run with ``+test=NAME``.
        log, and counter reads and clears that meet a count.
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic with held slots and pending reissues, a register write that waits for
-       it, the drain time, a short reset in full traffic, a reset in test mode, and a reset while uncorrectable
-       beats arrive back to back, after which the counters hold only the beats that followed it.
+       it, the drain time, a short reset in full traffic, a reset in test mode, and resets while back-to-back
+       beats arrive of three kinds: uncorrectable beats, reissues that find a persistent pin (automatic marking
+       off), and beats with no read outstanding. After each reset the counters and the log hold only the beats
+       that followed it.
    * - ``reg_reset``
      - ``reg_rst_n`` alone while traffic runs, accesses abandoned at several points, an access in the first
        cycle after it, and registers keeping their values.

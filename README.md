@@ -79,11 +79,12 @@ sign-off times every mode and corner.
   most 0.758 ns after `reg_ack`, inside the two cycles that the interface guide gives. Sign-off's `design`,
   `bench`, `coverage` and `mutants` pass on this RTL. The shift mode times `scan_en` at 10 ns, and sign-off's
   shift-mode hold and setup pass on both revisions.
-- A core reset clears the uncorrectable count of a beat that it meets in the pipe. The `core_reset` run resets
-  the core while uncorrectable beats arrive back to back on both pseudo-channels and then compares every
-  counter with the model. With the reset of that count removed in a copy of the RTL, the run fails on both
-  pseudo-channels, where the earlier bench passed all twelve runs (`runs/counter_reset_1.rst`). Sign-off's
-  `gatesim` passes the new bench on both revisions' netlists (`runs/signoff_18.rst`).
+- A core reset clears the uncorrectable, persistent-pin and dropped-beat count pulses of the beats that it
+  meets. The `core_reset` run resets the core while back-to-back beats of each kind arrive on both
+  pseudo-channels (uncorrectable beats, reissues that find a persistent pin, beats with no read outstanding)
+  and then compares every counter and the log with the model. With any one of those three resets removed in a
+  copy of the RTL, the run fails on both pseudo-channels, where the earlier benches passed all twelve runs
+  (`runs/counter_reset_1.rst`, `runs/counter_reset_2.rst`).
 - Both revisions laid out anew for the second register port fix and signed off on both levels with every own
   check passing (`runs/signoff_17.rst`).
 - Release 1.1: both revisions laid out again for the first register port fix, signed off on both levels with
@@ -133,9 +134,6 @@ The build history up to the clean build is in `runs/history.rst`.
   (`runs/probes_3.rst`).
 - `make signoff` records each script's checksum when it starts, so a script committed during a run makes a
   later `make` run that stage again.
-- The same lost reset on the persistent-pin and dropped-beat count pulses (`rtl/ecc_pseudo_channel.sv`, lines
-  460 and 229) passes all twelve bench runs, since no run resets the core while such a beat is being counted
-  (`runs/counter_reset_1.rst`). They have no test yet.
 - One mutant survives sign-off's draw (95, bit 28 of a saturating event counter stuck at 0), which no bench
   run reaches. The own counter span check catches it (`runs/checks_5.rst`).
 - That `reg_rdata` never samples a changing word rests on reading the RTL, since a bench at the ports cannot
