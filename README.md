@@ -69,7 +69,7 @@ slow and fast corners for hold; sign-off times every mode and corner.
 
 - RTL at full size with the 16 macros, the reference model, the self-checking testbench and the Murphi
   models of the retry protocol. Sign-off's `design`, `bench`, `coverage` and `mutants` pass (lines 100%,
-  branches 97.7%, mutants 100% and 95% in control logic).
+  branches 97.8%, mutants 100% and 95% in control logic).
 - The register port keeps every write that a core reset meets before its acknowledge, also when `reg_rst_n`
   follows inside the core reset after `reg_ack`, and `reg_rdata` never samples a changing word. The bench's
   `core_reset` run sweeps the reset through writes and reads and failed 63 of 161 writes on the RTL before the
