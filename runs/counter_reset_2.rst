@@ -73,8 +73,9 @@ Each fault fails the run on both pseudo-channels.
 ``make test-bench NUM_CORES=2`` (``signoff run signoff/penticton_ecc.toml --only lock,design,bench,coverage,mutants
 -j 2``) at d48e9e1, run ``bench_signoff_4``: lock, design, bench (16 of 16), coverage and mutants pass; 281.6 Gb/s
 read and write; lines 100% (747 of 747), branches 97.8% (220 of 225); mutants 30 of 30 and 19 of 20 in control
-logic, the one survivor being mutant 95 as before, which the counter span check catches. ``make
-test-counters`` was not run again, since neither the RTL nor its script changed.
+logic, the one survivor being mutant 95 as before, which the counter span check catches. ``.ci/run``
+(``make test``, with ``make test-counters``) passed in a fresh clone at a1eb62b with an empty ``HOME``, in 25
+minutes.
 
 What was not run
 ----------------
